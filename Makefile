@@ -6,7 +6,8 @@ include flow/platform.mk
 include flow/flow.mk
 include tb/bench.mk
 
-.PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture
+.PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture \
+	signoff signoff-own check-slvt check-slvt-selftest scan-flush bumps
 
 # the command that CI runs first, and that the README names
 test: model-test cases-check signoff-function own-checks
@@ -42,3 +43,46 @@ picture: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb PICTURE_BOXES=build/picture/boxes.txt \
 		openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/log.txt
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/placed.png 640
+
+# whole sign-off
+# every check runs even after one fails, and the target fails if any did
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_ARGS ?=
+OWN = build/signoff_own
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k signoff-own || status=1; \
+	exit $$status
+
+signoff-own: four-state check-platform check-platform-selftest check-gds-selftest check-slvt check-slvt-selftest \
+		scan-flush
+	$(MAKE) -f flow/flow.mk check-gds GDS=$(FINAL_GDS)
+	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(FINAL_ODB)
+
+check-slvt:
+	mkdir -p $(OWN)
+	CHECK_ODB=$(or $(CHECK_ODB),$(FINAL_ODB)) openroad -no_init -exit scripts/check_slvt.tcl > $(OWN)/slvt.log 2>&1 || true
+	grep -E '^(FIGURE|SLVT)' $(OWN)/slvt.log
+	grep -qx 'SLVT PASS' $(OWN)/slvt.log
+
+# the check must fail on a database with every cell that has an SLVT twin swapped to it
+check-slvt-selftest:
+	mkdir -p $(OWN)
+	printf '%s\n' 'read_db $(FINAL_ODB)' \
+		'foreach inst [[ord::get_db_block] getInsts] { set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RL]$$} [[$$inst getMaster] getName] _ASAP7_75t_SL]]; if {$$twin ne "NULL" && $$twin ne [$$inst getMaster]} { $$inst swapMaster $$twin } }' \
+		'write_db $(OWN)/slvt_fault.odb' > $(OWN)/slvt_fault.tcl
+	openroad -no_init -exit $(OWN)/slvt_fault.tcl > $(OWN)/slvt_fault.log 2>&1
+	! $(MAKE) check-slvt CHECK_ODB=$(OWN)/slvt_fault.odb
+	grep -q '^SLVT FAIL' $(OWN)/slvt.log
+
+scan-flush:
+	bash tests/scan_flush/run.sh $(FINAL_NETLIST)
+	bash tests/scan_flush/run.sh selftest $(FINAL_NETLIST)
+
+# bump feed points for the drop analysis, from the floorplan's M7 straps
+bumps: floorplan
+	BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/bumps.toml openroad -no_init -exit scripts/bump_sources.tcl

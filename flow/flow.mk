@@ -10,11 +10,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pyxis_bt/base
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place final ci-place check-floorplan check-floorplan-faults
 
 synth:
 	$(MAKE) -f $(FLOW_ROOT)/flow/platform.mk platform
@@ -25,6 +25,10 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) 3_3_place_gp
+
+# clock tree, routing, fill, the final database and the GDS
+final: synth
+	$(ORFS) finish
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_shift \
@@ -40,7 +44,8 @@ check-floorplan:
 		CHECK_ODB=$(or $(CHECK_ODB),$(FLOW_RESULTS)/3_3_place_gp.odb)
 	grep -qx 'FLOORPLAN PASS' $(FLOW_LOGS)/check_floorplan.log
 
-# the check must fail on a settings file that routes on M8 and on a database with a macro turned by 90 degrees
+# the check must fail on a settings file that routes on M8, on a database with a macro turned by 90 degrees and on
+# one with a scan chain cut open
 FAULTS = $(FLOW_WORK)/faults
 check-floorplan-faults:
 	mkdir -p $(FAULTS)
@@ -53,3 +58,9 @@ check-floorplan-faults:
 	openroad -no_init -exit $(FAULTS)/turn_macro.tcl
 	! $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk check-floorplan CHECK_ODB=$(FAULTS)/turned.odb
 	grep -q '^FAIL orientation' $(FLOW_LOGS)/check_floorplan.log
+	printf '%s\n' 'read_db $(FLOW_RESULTS)/3_3_place_gp.odb' \
+		'foreach inst [[ord::get_db_block] getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]]} { [$$inst findITerm SI] disconnect; break } }' \
+		'write_db $(FAULTS)/cut_chain.odb' > $(FAULTS)/cut_chain.tcl
+	openroad -no_init -exit $(FAULTS)/cut_chain.tcl
+	! $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk check-floorplan CHECK_ODB=$(FAULTS)/cut_chain.odb
+	grep -q '^FAIL scan_chain' $(FLOW_LOGS)/check_floorplan.log

@@ -1,12 +1,18 @@
 # scan flops
 # each flop with a scan twin of the same edge, drive and flavour is rebuilt as that twin under its own name,
-# with SE on scan_en and SI left open until the chains are stitched after placement
+# with SE on scan_en and SI left open until the chains are stitched after placement.
+# a synchroniser's first stage stays a plain flop outside the chains, so that its output reaches only the second stage
+set first_stage {_sync\.stage1(\\\[[0-9]+\\\])?\$_DFF_P_$}
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[regexp $first_stage [$inst getName]]} {
+    dict incr kept "$master_name (synchroniser first stage)"
+    continue
+  }
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive flavour]} {
     if {[[$inst getMaster] isSequential]} {
       dict incr kept $master_name

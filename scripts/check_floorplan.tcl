@@ -208,6 +208,147 @@ foreach net [$block getNets] {
 }
 verdict [expr {$supply_nets == 2}] supply_grid "$supply_nets supply nets carry a grid"
 
+# scan chains
+# a chain runs from scan_in[i] to scan_out[i] through SI pins, a lockup latch where it changes clock, and any
+# buffers that repair put on the way
+proc drivers_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc chain_targets {net} {
+  set targets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend targets $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master_name] && $pin eq "SI"} {
+        lappend targets $iterm
+      } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+        lappend targets $iterm
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $targets
+}
+
+set scan_flops 0
+set kept_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDFH* [$master getName]]} {
+    incr scan_flops
+  } elseif {[$master isSequential] && ![$master isBlock] && ![regexp {^(ICG|DLL)} [$master getName]]} {
+    lappend kept_flops [$inst getName]
+  }
+}
+set stray {}
+foreach name $kept_flops {
+  if {![regexp {_sync\.stage1(\\\[[0-9]+\\\])?\$_DFF_P_$} $name]} {
+    lappend stray $name
+  }
+}
+verdict [expr {[llength $stray] == 0}] scan_flops \
+  "$scan_flops scan flops, [expr {[llength $kept_flops] - [llength $stray]}] synchroniser first stages kept out[expr {[llength $stray] ? ", not scanned: [lrange $stray 0 4]" : ""}]"
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    verdict 0 scan_chain "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set clock ""
+  set lockups 0
+  set ending ""
+  while {1} {
+    set targets [chain_targets $net]
+    if {[llength $targets] != 1} {
+      set ending "[llength $targets] chain loads after $length flops"
+      break
+    }
+    set target [lindex $targets 0]
+    if {[string match *dbBTerm* $target]} {
+      if {[$target getName] eq "scan_out\[$chain\]"} {
+        set ending ok
+      } else {
+        set ending "ends on [$target getName]"
+      }
+      break
+    }
+    set inst [$target getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      incr lockups
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set source [drivers_source [[$inst findITerm CLK] getNet]]
+    if {$clock ne "" && $source ne $clock && $lockups == 0} {
+      set ending "passes from $clock to $source at [$inst getName] without a lockup latch"
+      break
+    }
+    set lockups 0
+    set clock $source
+    if {[drivers_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      set ending "[$inst getName] has SE off scan_en"
+      break
+    }
+    incr length
+    if {$length > $scan_flops} {
+      set ending "loops"
+      break
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  verdict [expr {$ending eq "ok"}] scan_chain "chain $chain: $length flops[expr {$ending eq "ok" ? "" : ", $ending"}]"
+  lappend lengths $length
+  incr chained $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+verdict [expr {[llength $lengths] == 8 && $spread <= 1 && $spread >= 0}] scan_balance "lengths $lengths"
+verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops on the chains"
+
 if {$failures} {
   puts "FLOORPLAN FAIL"
   exit 1

@@ -1,11 +1,14 @@
-include = "signoff/pyxis_bt.limits.toml"
+include = ["signoff/pyxis_bt.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/pyxis_bt/base"
+
 [files]
-synth = "build/flow/results/asap7/pyxis_bt/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pyxis_bt/base/6_final.odb"
-gds = "build/flow/results/asap7/pyxis_bt/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +37,28 @@ lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
 scheme = "synchroniser"
 from = ["core_rst_n", "sched_rst_n"]
 reason = "asynchronous reset ports, synchronised for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report.read_gray", "u_report.write_gray"]
+reason = "report FIFO pointers in Gray code, each through two flops into the other side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sched_reset_sync.reset"]
+reason = "the report reset reaches the FIFO's write side only through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report.g_entry[*].word"]
+to = ["u_report.rpt_tdata", "u_report.rpt_tlast"]
+reason = "a FIFO entry is read only after the synchronised write pointer shows it written, and is not written again until the synchronised read pointer shows it read"
+
+# the last scan chain passes from core_clk to sched_clk registers once
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of the last scan chain, transparent while core_clk is low"
 
 [[inserted]]
 hold = { scan_en = 0 }
