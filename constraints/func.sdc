@@ -19,7 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model would count the clock port's driver into every arc, so its session leaves the driver out
+if {![info exists ::writing_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

@@ -20,7 +20,10 @@ set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports sched_rst_n]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model would count the clock port's driver into every arc, so its session leaves the driver out
+if {![info exists ::writing_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

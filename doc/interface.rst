@@ -194,7 +194,7 @@ Core reset
 ~~~~~~~~~~
 
 meas_tready is low after the second core_clk rising edge at which core_rst_n is low, so a beat can still transfer at
-the first two edges. The rest of the core domain enters reset one edge later. A beat accepted in those edges belongs to a
+the first two edges. The rest of the core domain enters reset two edges later. A beat accepted in those edges belongs to a
 packet that the reset cuts, and is lost with it. After release the engine rewrites all 256 words of every calibration and
 track store with the defaults (unity weight, slope 4096, offset 0, angle 0, rate 0, P00 = 2^23, P01 = 0, P11 = 2^20,
 age 255), and meas_tready rises when it is done.
@@ -211,8 +211,8 @@ rpt_tvalid never falls without a handshake. A sweep cut by the reset is ended by
 Report reset
 ~~~~~~~~~~~~
 
-rpt_tvalid is low after the second sched_clk rising edge at which sched_rst_n is low. The FIFO's read side resets on
-the next edge, and its write side (on core_clk) follows through a synchronised copy of the report reset, so the FIFO
+rpt_tvalid is low after the second sched_clk rising edge at which sched_rst_n is low. The FIFO's read side resets two
+edges later, and its write side (on core_clk) follows through a synchronised copy of the report reset, so the FIFO
 pointers are cleared on both sides before either leaves reset. When the report reset ends, the first word offered is a
 closing word. The write side drops report words from the engine until the first word of a sweep (user 0, azimuth), so
 output resumes at a sweep boundary. The engine is not reset and keeps its state.

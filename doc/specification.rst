@@ -26,7 +26,7 @@ u_report         pyx_report        64 x 64-bit asynchronous FIFO in flip-flops, 
 
 The wrappers are pyx_sram_256x64 and pyx_sram_256x128 (a macro with a register on every input and on the read data),
 pyx_clock_gate (an ICG cell whose test enable is scan_en), pyx_sync (a two-flop synchroniser) and pyx_reset_sync (a
-two-flop reset synchroniser). Common widths and the reciprocal table are in pyx_pkg.
+three-flop reset synchroniser). Common widths and the reciprocal table are in pyx_pkg.
 
 Slot schedule
 -------------
@@ -265,9 +265,11 @@ timer would take the storage words at the closest edges of the two clocks, a few
 Resets
 ------
 
-Each reset enters its own domain through pyx_reset_sync, two flip-flops that both assert and release on the domain's
-clock. The second flop is the domain's reset, and the first (the early reset) clears meas_tready or rpt_tvalid one cycle
-before the rest of the domain, so no port completes a transfer while the logic behind it is in reset. Because assertion
+Each reset enters its own domain through pyx_reset_sync, three flip-flops that both assert and release on the domain's
+clock. The first two form the synchroniser, and the first feeds nothing but the second. The second (the early reset)
+stops meas_tready or rpt_tvalid at once, without a register between it and the port, and clears the port's register at
+the next edge. The third is the domain's reset, one cycle later, so no port completes a transfer while the logic
+behind it is in reset. Because assertion
 is synchronous too, the FIFO's write enable, its pointers and the port registers change only at clock edges, and no
 flop sees a reset inside its setup window. Every register has a synchronous reset or none, and the reset synchronisers
 stay out of the scan chains. A clock gate whose bank has a reset opens while the reset is asserted.
@@ -283,26 +285,33 @@ Minimum reset lengths
 A pulse is caught by a two-flop synchroniser if it spans one full clock cycle plus the setup and hold window. The lengths
 below add the cycles that each reset must clear.
 
-* core_rst_n: the synchroniser needs two cycles to assert, and a synchronous reset clears every pipeline register and
-  handshake in one cycle. Four core_clk cycles (5.0 ns) leave one cycle of margin over the three needed to capture the
+* core_rst_n: the domain's reset follows the port by three cycles, and a synchronous reset clears every pipeline
+  register and handshake in one cycle. The delay does not lengthen the pulse that must be caught. Four core_clk cycles (5.0 ns) leave one cycle of margin over the three needed to capture the
   pulse with metastability.
 * sched_rst_n: the read side must still be in reset when the write side's copy asserts, which takes up to three core_clk
   cycles (3.75 ns) after the sched domain's reset, plus one sched_clk cycle for the crossing. The pointer synchronisers
   have no reset, so the read side must then stay in reset for two more sched_clk cycles while its copy of the cleared
   write pointer settles, 9.4 ns in all. Six sched_clk cycles (11.3 ns) cover it.
 * Both together: the full-reset record in u_ingest clears only in a cycle where the core reset and write_side_reset are
-  both asserted. write_side_reset asserts up to three sched_clk and three core_clk cycles (9.4 ns) after sched_rst_n
+  both asserted. write_side_reset asserts up to four sched_clk and three core_clk cycles (11.3 ns) after sched_rst_n
   falls. Eight sched_clk cycles of overlap (15 ns) cover it.
 
 Scan and clock gating
 ---------------------
 
-Full scan in eight chains, balanced within one flop, is stitched by placement after global placement by an odb script
-that swaps flops for their SDFH scan twins. Shift runs at 100 MHz with both clock ports driven from one tester clock, so
-mode shift times core_clk and sched_clk together at 10 ns. A chain that passes from one clock's registers to the other's
-has a lockup latch, and no chain ends on a synchroniser's first stage. Mode func holds scan_en at 0 by case analysis,
-mode shift holds it at 1 and holds core_rst_n and sched_rst_n inactive. The RTL declares scan_en, scan_in and scan_out,
-with scan_out tied low until stitching.
+Full scan runs in eight chains, balanced within one flop. After synthesis flow/scan_swap.tcl rebuilds every flop as its
+SDFH scan twin, with SE on scan_en. The first stage of each synchroniser (the pointer synchronisers and the write side's reset synchroniser
+of the report FIFO, and both reset synchronisers, 17 flops) stays a plain flop outside the chains, so that its output
+reaches only the second stage. After global placement flow/scan_chains.tcl orders the scan flops along a serpentine
+over 5.4 um strips of the core and cuts the core_clk flops into the eight chains. The sched_clk flops close chain 7
+behind one lockup latch (scan_lockup, a DLLx1 on core_clk that is transparent while the clock is low), so exactly one
+chain passes between the clocks. SDFH has only an inverting output, so every flop inverts the shifted bit and a chain
+of odd length returns its input inverted.
+
+Shift runs at 100 MHz with both clock ports driven from one tester clock, so mode shift times core_clk and sched_clk
+together at 10 ns. Mode func holds scan_en at 0 by case analysis. Mode shift holds it at 1 and holds core_rst_n and
+sched_rst_n inactive. The RTL declares scan_en, scan_in and scan_out, with scan_out tied low until stitching, which
+removes the tie cells.
 
 Every register bank with an enable is behind a pyx_clock_gate: pipeline stages by their valid, FIFO entries by their
 write enable, configuration registers by their strobe, and the wrappers' registers by their request.
@@ -349,6 +358,20 @@ between M4 and M6, and the report pins (rpt_) likewise on the east edge. Clocks,
 gap between the calibration and track stores on the south edge. The placer puts u_ingest by the west pins, the
 combiner between the two macro rows, the engine east of it beside the track stores and the report FIFO by the east
 pins (runs/p3_placed.png).
+
+Clock trees
+-----------
+
+Both trees are built by the flow's tree builder from the clock pins on the south edge, with clock wires estimated on M5,
+where the trunks run. The builder would give the 14 macros a tree of their own, which clocked them apart from the
+registers that feed them (run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes the macros'
+clock pins off core_clk before the tree is built, and flow/clock.tcl hangs each one on the nearest leaf net of the
+register tree that passes no clock gate. The tree's root nets get the builder's own non-default rule (double spacing).
+
+After the tree, flow/clock.tcl sets clock_tree_built and reads the mode's constraints again, so that the port budgets
+count from the mean clock arrival, and repairs setup and hold at both corners. Hold repair may use the delay cells
+(HB1xp67 to HB4xp67), which the platform otherwise bars with the other weak cells. The fakeram views ask for 50 ps of hold
+at every input at both corners, which sets most of the hold buffers.
 
 Power grid
 ----------

@@ -100,6 +100,7 @@ module pyx_ingest (
 
   logic         write_clock;
   logic         calibration_clock;
+  logic         ready_register;
 
   // port registers
   always_ff @(posedge clock) begin
@@ -156,10 +157,14 @@ module pyx_ingest (
     end
 
     if (reset_early || reset || init_active)
-      meas_tready <= 1'b0;
+      ready_register <= 1'b0;
     else
-      meas_tready <= skid_room;
+      ready_register <= skid_room;
   end
+
+  // the early reset comes from the synchroniser's last stage, one edge later than the first stage that it used to
+  // be, so it stops the port directly to keep meas_tready low from the second edge of a reset
+  assign meas_tready = ready_register && !reset_early;
 
   // open packet record
   assign packet_open_next = port_beat ? !port_last : packet_open;

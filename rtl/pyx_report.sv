@@ -18,6 +18,7 @@ module pyx_report (
 );
 
   logic [64:0] entry_word [64];
+  logic        valid_register;
 
   logic [6:0]  write_pointer;
   logic [6:0]  write_pointer_next;
@@ -187,9 +188,9 @@ module pyx_report (
 
   always_ff @(posedge sched_clock) begin
     if (sched_reset_early || sched_reset)
-      rpt_tvalid <= 1'b0;
+      valid_register <= 1'b0;
     else
-      rpt_tvalid <= word_available || (rpt_tvalid && !rpt_tready);
+      valid_register <= word_available || (rpt_tvalid && !rpt_tready);
 
     if (sched_reset)
       closing <= 1'b1;
@@ -197,14 +198,17 @@ module pyx_report (
       closing <= 1'b0;
   end
 
+  // the early reset stops the port directly, as in the ingest, to keep rpt_tvalid low from the second edge of a reset
+  assign rpt_tvalid = valid_register && !sched_reset_early;
+
   // local invariants
   assert property (@(posedge core_clock) !write_enable || fifo_used < 7'd64);
   assert property (@(posedge core_clock) write_side_reset || fifo_used <= 7'd64);
   assert property (@(posedge core_clock) !(engine_write && close_pending));
   assert property (@(posedge sched_clock) sched_reset_early |=> !rpt_tvalid);
   assert property (@(posedge sched_clock)
-    !$past(rpt_tvalid && !rpt_tready && !sched_reset_early) || rpt_tvalid);
+    !$past(rpt_tvalid && !rpt_tready) || rpt_tvalid || sched_reset_early);
   assert property (@(posedge sched_clock)
-    !$past(rpt_tvalid && !rpt_tready) || {rpt_tlast, rpt_tdata} == $past({rpt_tlast, rpt_tdata}));
+    !$past(rpt_tvalid && !rpt_tready) || !rpt_tvalid || {rpt_tlast, rpt_tdata} == $past({rpt_tlast, rpt_tdata}));
 
 endmodule
