@@ -5,6 +5,7 @@ export PYTHONPYCACHEPREFIX := $(CURDIR)/build/pycache
 include flow/platform.mk
 include flow/flow.mk
 include tb/bench.mk
+include flow/views.mk
 
 .PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture \
 	signoff signoff-own check-slvt check-slvt-selftest scan-flush bumps

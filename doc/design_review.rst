@@ -53,8 +53,8 @@ R1 to R9
      - high
      - Synchronous resets let a registered meas_tready complete a transfer after the reset falls, and banks behind a
        clock gate never see the reset.
-     - Both resets are synchronised for assertion and release. The early stage clears meas_tready and rpt_tvalid a
-       cycle before the domain resets. Clock gates open during reset.
+     - Both resets are synchronised for assertion and release. The early reset, taken after the synchroniser's
+       second flop, stops meas_tready and rpt_tvalid a cycle before the domain resets. Clock gates open during reset.
      - Bench assertion that no transfer completes in reset, at every phase. Four-state Icarus run (no control output
        unknown after reset). gatesim from random starts.
    * - R7

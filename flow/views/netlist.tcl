@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] open.tcl]
+
+write_verilog -remove_cells [find_physical_only_masters] $::env(VIEW_OUTPUT)
