@@ -38,12 +38,13 @@ count-cells: platform
 	yosys -c flow/count_cells.tcl > build/count/yosys.log
 	cat build/count/units.txt
 
-# placement picture of the CI database, for runs/
-picture: place
+# layout picture for runs/, of the CI database unless another is named
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+picture:
 	mkdir -p build/picture
-	PICTURE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb PICTURE_BOXES=build/picture/boxes.txt \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt \
 		openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/log.txt
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/placed.png 640
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/layout.png 640
 
 # whole sign-off
 # every check runs even after one fails, and the target fails if any did

@@ -79,6 +79,37 @@ the check to fail. Icarus 13 cannot parse the RTL's ``|=>`` assertions, so the s
 ``assert property`` lines removed. It also puts ```default_nettype none`` ahead of the RTL, because Icarus otherwise
 takes a genvar compared inside a port connection as an implicit net.
 
+Scan flush
+----------
+
+tests/scan_flush/run.sh NETLIST shifts a pseudo-random pattern through the eight scan chains of a gate-level netlist
+in Verilator, with one 10 ns tester clock on both clock ports, scan_en high and both resets inactive. Cell models are
+written at run time from the platform's TT Liberty files. Yosys converts the flops and latches, each logic cell's
+Liberty function becomes one assignment, and clock gates and macros use the models in tests/models. Verilator has no
+unknown value, so every register and undriven net starts from a random one, and a value from outside the shift path
+shows as a mismatch. Icarus Verilog ran about 8 shift cycles a second on this netlist, too slow for a flush.
+
+The bench counts the SDFH cells and shifts for three times the balanced chain length plus 292 cycles. A chain's
+length is the smallest delay at which scan_out repeats scan_in in every later cycle, inverted for an odd length
+because the SDFH cell has only QN. At least twice the length plus 100 cycles are compared. The check passes when every
+chain has a length, the lengths differ by at most one and they add up to the SDFH count. The lockup latch of chain 7
+adds no cycle. The run has no delays, so it shows the order, inversion and clocking of the chains, and their timing is
+left to the setup and hold checks of mode shift. It does not show which chain holds the sched_clk flops.
+
+``run.sh selftest NETLIST`` copies the netlist with two faults. The middle flop of chain 3 takes its scan input from
+the flop before it, which drops that flop, and the middle flop of chain 5 takes its own D net. The selftest passes
+only when the unchanged netlist passes, chain 5 fails and chain 3 is measured exactly one flop shorter.
+
+=================================== ========== =================================== ============ ==========
+Netlist                             Scan flops Chain lengths                       Result       Time
+=================================== ========== =================================== ============ ==========
+Clock tree (4_cts.odb)              13,506     1,689 (chains 0, 1), 1,688 (2 to 7) PASS         2 min 4 s
+Same, with both faults (selftest)   13,506     chain 3 1,687, chain 5 none         FAIL, as     2 min 17 s
+                                                                                   expected
+=================================== ========== =================================== ============ ==========
+
+The routed netlist is run by make signoff.
+
 Open
 ----
 

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DES
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pyxis_bt/base
 
-.PHONY: synth floorplan place final ci-place check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place final eco ci-place check-floorplan check-floorplan-faults
 
 synth:
 	$(MAKE) -f $(FLOW_ROOT)/flow/platform.mk platform
@@ -29,6 +29,13 @@ place: floorplan
 # clock tree, routing, fill, the final database and the GDS
 final: synth
 	$(ORFS) finish
+
+# timing eco on the routed database, as a flow variant of its own
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/eco
+eco: final
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_START=$(FLOW_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_shift \

@@ -1,0 +1,118 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(PYXIS_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# extracted parasitics
+# the kit has one set of extraction rules, so both corners read the same file
+cd $::env(RESULTS_DIR)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco_start.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_start.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# cells before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair
+# hold may use the delay cells, as in the tree stage
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# last hold misses
+# repair_timing can leave a few endpoints (RSZ-0064), so a delay cell goes in front of each pin that still misses
+# hold and has the setup slack for it
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] > 150} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_full_name $pin] -location [$inst getLocation] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+}
+puts "eco: $inserted delay cells in front of hold misses"
+
+# placement of the new and resized cells
+# the others are locked, so only new cells and cells that grew move
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of the changed nets
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [dict size $changed] nets routed again"
+global_route -end_incremental
+
+# routing
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
