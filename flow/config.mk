@@ -65,3 +65,8 @@ export HOLD_SLACK_MARGIN = 10
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# antennas
+# the technology LEF of asap7 has no antenna rules, so repair has nothing to mend, and its check took over
+# 15 minutes at global routing
+export SKIP_ANTENNA_REPAIR = 1

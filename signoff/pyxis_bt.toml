@@ -18,6 +18,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the scan ports carry no data in func and keep the measurement stream's budget there, so that their paths stay timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
 [[macro]]
 name = "fakeram_256x64"
 
