@@ -70,3 +70,4 @@ export MAX_ROUTING_LAYER = M7
 # the technology LEF of asap7 has no antenna rules, so repair has nothing to mend, and its check took over
 # 15 minutes at global routing
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
