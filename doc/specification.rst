@@ -302,8 +302,10 @@ Scan and clock gating
 Full scan runs in eight chains, balanced within one flop. After synthesis flow/scan_swap.tcl rebuilds every flop as its
 SDFH scan twin, with SE on scan_en. The first stage of each synchroniser (the pointer synchronisers and the write side's reset synchroniser
 of the report FIFO, and both reset synchronisers, 17 flops) stays a plain flop outside the chains, so that its output
-reaches only the second stage. After global placement flow/scan_chains.tcl orders the scan flops along a serpentine
-over 5.4 um strips of the core and cuts the core_clk flops into the eight chains. The sched_clk flops close chain 7
+reaches only the second stage. After global placement flow/scan_chains.tcl orders the scan flops and cuts the core_clk
+flops into the eight chains. Flops behind one clock gate follow each other, so that neighbours in a chain take their
+clock from one subtree, and the groups, like the flops within a group, follow a serpentine over 5.4 um strips of the
+core. The sched_clk flops close chain 7
 behind one lockup latch (scan_lockup, a DLLx1 on core_clk that is transparent while the clock is low), so exactly one
 chain passes between the clocks. SDFH has only an inverting output, so every flop inverts the shifted bit and a chain
 of odd length returns its input inverted.
@@ -365,8 +367,8 @@ Clock trees
 Both trees are built by the flow's tree builder from the clock pins on the south edge, with clock wires estimated on M5,
 where the trunks run. The builder would give the 14 macros a tree of their own, which clocked them apart from the
 registers that feed them (run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes the macros'
-clock pins off core_clk before the tree is built, and flow/clock.tcl hangs each one on the nearest leaf net of the
-register tree that passes no clock gate. The tree's root nets get the builder's own non-default rule (double spacing).
+clock pins off core_clk before the tree is built, and flow/clock.tcl joins each one to the net at the clock pin of its
+wrapper's input clock gate. The address and write data registers behind that gate then launch after the macro's edge. The tree's root nets get the builder's own non-default rule (double spacing).
 
 After the tree, flow/clock.tcl sets clock_tree_built and reads the mode's constraints again, so that the port budgets
 count from the mean clock arrival, and repairs setup and hold at both corners. Hold repair may use the delay cells

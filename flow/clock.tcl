@@ -1,67 +1,17 @@
-# memories on the register tree
-# each macro's clock pin joins the nearest leaf net of its clock that drives registers and passes no clock gate,
-# so that it is clocked with the registers around it
-proc ungated_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
+# memories on the tree
+# each macro's clock pin joins the net at the clock pin of its wrapper's input clock gate. The address and write
+# data registers behind that gate then launch after the macro's edge, so the macro's inputs meet hold with few
+# buffers and keep most of a cycle for setup.
 set block [ord::get_db_block]
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+foreach inst_name $::memory_clocks {
+  set wrapper [string range $inst_name 0 end-[string length u_macro]]
+  set gate [$block findInst ${wrapper}u_input_gate.u_cell]
+  if {$gate eq "NULL"} {
+    utl::error FLW 30 "no input clock gate beside $inst_name"
   }
-  set driver NULL
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
-  }
-  if {$driver eq "NULL" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set source [ungated_source $net]
-  if {$source ne ""} {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $source $x $y $net]
-  }
-}
-
-foreach {inst_name clock_name} $::memory_clocks {
-  set clock_pin [[$block findInst $inst_name] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf source x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$source eq $clock_name && ($best eq "" || $distance < $best_distance)} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 30 "no leaf net of $clock_name for $inst_name"
-  }
-  $clock_pin connect $best
-  puts [format "clock tree: %s on %s, %.1f um from its driver" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
+  set net [[$gate findITerm CLK] getNet]
+  [[$block findInst $inst_name] findITerm clk] connect $net
+  puts "clock tree: $inst_name on [$net getName]"
 }
 
 # port budgets follow the tree

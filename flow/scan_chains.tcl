@@ -1,7 +1,9 @@
 # scan chains
-# the scan flops are cut into eight chains of equal length, give or take one flop, in a serpentine order over
-# strips of the core. the sched_clk flops close the last chain behind a lockup latch on core_clk, so that no
-# other chain passes between the clocks. SDFH has only QN, so every flop inverts the shifted data
+# the scan flops are cut into eight chains of equal length, give or take one flop. Flops behind one clock gate
+# follow each other, so that neighbours in a chain take their clock from one subtree and their links need few hold
+# buffers; the groups, and the flops within each group, follow a serpentine over strips of the core. The sched_clk
+# flops close the last chain behind a lockup latch on core_clk, so that no other chain passes between the clocks.
+# SDFH has only QN, so every flop inverts the shifted data
 set block [ord::get_db_block]
 set chain_count 8
 set strip_height 5.4
@@ -36,21 +38,45 @@ proc clock_source {net} {
   return ""
 }
 
-proc serpentine {insts strip_height} {
+proc serpentine {items strip_height} {
+  # items are {x y payload}
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach item $items {
+    lassign $item x y payload
     set strip [expr {int($y / ($strip_height * 1000))}]
     set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 1 $keyed] {
-    lappend ordered $entry
+    lappend keyed [list $strip $along $payload]
   }
   set result {}
-  foreach entry [lsort -integer -index 0 $ordered] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
+proc clock_order {flops strip_height} {
+  # flops grouped by their clock net, groups in the order of their centres
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set items {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend items [list $x $y $inst]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [serpentine $items $strip_height]]
+  }
+  set result {}
+  foreach group [serpentine $centres $strip_height] {
+    lappend result {*}$group
   }
   return $result
 }
@@ -79,8 +105,8 @@ foreach inst [$block getInsts] {
     default {utl::error FLW 20 "scan flop [$inst getName] has no clock from a clock port"}
   }
 }
-set core_flops [serpentine $core_flops $strip_height]
-set sched_flops [serpentine $sched_flops $strip_height]
+set core_flops [clock_order $core_flops $strip_height]
+set sched_flops [clock_order $sched_flops $strip_height]
 
 # chain lengths
 set total [expr {[llength $core_flops] + [llength $sched_flops]}]
