@@ -59,8 +59,12 @@ set_output_delay {*}$outside -min 0 $rpt_outputs
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 560 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 560 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 560 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# chain 7 ends on sched_clk registers
+set outside [at_mean_arrival sched_clk]
+set_output_delay {*}$outside -max 560 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # reset inputs
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]

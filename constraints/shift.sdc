@@ -42,10 +42,15 @@ foreach memory {fakeram_256x64 fakeram_256x128} {
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# chain 7 ends on sched_clk registers
+set outside [at_mean_arrival sched_clk]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # measurement stream
+set outside [at_mean_arrival core_clk]
 set meas_inputs [get_ports {meas_tdata[*] meas_tvalid meas_tlast meas_tuser}]
 set_input_delay {*}$outside -max 4000 $meas_inputs
 set_input_delay {*}$outside -min 0 $meas_inputs

@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per flow run that decided something. Slacks are at the SS corner (0.63 V, 100 C) in mode func, with placement
-parasitics and ideal clocks, before any timing repair, as flow/ci_place.tcl reports them. Cell area excludes macros and
-taps. Hold, overflow and DRC figures start with the clock tree and routing, which no run has reached yet, so those
-columns read n/a.
+One row per flow run that decided something. Slacks are at the SS corner (0.63 V, 100 C) in mode func. Up to global
+placement they are read with placement parasitics and ideal clocks, before any timing repair, as flow/ci_place.tcl
+reports them. Later rows give the stage's own figures after its repair, with the figures before it in a note. Cell
+area excludes macros and taps. A column reads n/a where the stage has no such figure or it was not taken.
 
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 Run   RTL and flow           Stage        core_clk  core_clk  sched_clk Hold  Overflow DRC   Cells     Placed   Cell
@@ -16,6 +16,10 @@ p3    559866f, synth -booth  global place -9        -24       +762      n/a   n/
 p4    four-part products     global place -60       -848      n/a       n/a   n/a      n/a   81,021    n/a      12,056
 p5    p3, flow/clock.tcl     clock tree   0         0         n/a       [2]_  n/a      n/a   79,373    99,400   n/a
 p6    p5                     global route -88 [3]_  -7,476    n/a       n/a   0        n/a   79,373    n/a      n/a
+p7    07f1217, make          clock tree   0 [4]_    0         n/a       -58   n/a      n/a   79,514    90,501   n/a
+p7    07f1217, make          global route 0 [5]_    0         n/a       +10   0        n/a   79,514    n/a      n/a
+p8    p7, -balance_levels    clock tree   0         0         n/a       -58   n/a      n/a   79,514    n/a      n/a
+p9    91466ea, p7's place    clock tree   0         0         n/a       -5.5  n/a      n/a   79,514    82,891   n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -26,4 +30,12 @@ instance count were not taken, and its area is the placer's design area less the
 .. [3] With global-route parasitics, before the repair that follows global routing. That repair had not finished
    when this table was written.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6.
+.. [4] After the repair that follows the tree. Before it, -66 ps over 115 endpoints. Hold is the fast corner's
+   worst slack after repair with placement parasitics, in ps.
+
+.. [5] After the repair that follows global routing. Before it, -62 ps over 173 endpoints with global-route
+   parasitics.
+
+From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
+
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9.
