@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PYXIS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # extracted parasitics
 # the kit has one set of extraction rules, so both corners read the same file
@@ -30,7 +31,10 @@ foreach inst [$block getInsts] {
 
 # repair
 # hold may use the delay cells, as in the tree stage
+# the router's state is rebuilt first, so that it can follow the changes incrementally
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin 0 -verbose
@@ -52,8 +56,13 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   foreach pin $pins {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_full_name $pin] -location [$inst getLocation] \
+    set cell [get_cells -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_full_name $pin] -location $location \
       -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
     incr inserted
   }
