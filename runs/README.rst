@@ -20,6 +20,8 @@ p7    07f1217, make          clock tree   0 [4]_    0         n/a       -58   n/
 p7    07f1217, make          global route 0 [5]_    0         n/a       +10   0        n/a   79,514    n/a      n/a
 p8    p7, -balance_levels    clock tree   0         0         n/a       -58   n/a      n/a   79,514    n/a      n/a
 p9    91466ea, p7's place    clock tree   0         0         n/a       -5.5  n/a      n/a   79,514    82,891   n/a
+p10   91466ea, make          clock tree   0         0         n/a       -5.5  n/a      n/a   79,514    82,891   n/a
+p10   91466ea, make          global route 0 [6]_    0         n/a       -116  0        n/a   79,514    n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -36,6 +38,8 @@ instance count were not taken, and its area is the placer's design area less the
 .. [5] After the repair that follows global routing. Before it, -62 ps over 173 endpoints with global-route
    parasitics.
 
+.. [6] After repair. Before it, -118 ps over 222 endpoints with global-route parasitics.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10.

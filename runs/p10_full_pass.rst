@@ -1,0 +1,31 @@
+First full pass (p10)
+=====================
+
+Run p10 is the flow of commit 91466ea (chains ordered by clock gate, macros clocked from their input gates' clock
+pins), built by ``make -f flow/flow.mk final`` with 8 threads from the synthesised netlist and floorplan of p7, which
+the same RTL and scripts had made. The flow read the constraints of that commit, in which scan_out[7] is still timed
+against core_clk. The next commit (729cbf5) times it against sched_clk, and sign-off reads the committed file. Its tree stage gave the same
+figures as p9.
+
+Global routing found no overflow on any layer, with 20.8% of the M2 to M7 resources in use and 687,000 um of wire,
+against 608,000 um in p7. Chains ordered by clock gate run further, since a gate's registers are spread over a unit::
+
+    Total          4560245        947908           20.79%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 686986 um
+
+With global-route parasitics setup missed by 118 ps over 222 endpoints, first in the engine's gate stage, and repair
+met it (+0.01 ps, 662 cells resized, 232 buffers). Hold then missed at 951 endpoints, and repair stopped at -115.6 ps
+(TNS -4.4 ns) after 216 buffers::
+
+    final |  0 | 216 |  0 | +1.0% | -115.568 | -4402.660 | u_engine.u_loop.writeback_context[35]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst paths run between two stages of the engine loop, from context_s14 to writeback_context, one cell apart.
+The capturing stage's clock gate (u_engine.u_loop.g_stage[15].u_gate) was clocked about 180 ps after the launching
+one at the fast corner. Its leaf buffer (clknet_leaf_32) and the gate's own output took 112 ps and 94 ps, where the
+placement estimate of the tree stage had given a few tens of ps, so the skew comes from the routed clock wires rather
+than from the tree's structure. These paths keep over 1 ns of setup slack, so delay cells can take them, which the ECO
+stage does (flow/eco.tcl puts an HB4xp67 in front of each pin that still misses hold after repair).
+
+Global routing took 60 minutes, 20 of them in hold repair, and detailed routing started with 23,071 violations after
+its first iteration.

@@ -22,7 +22,7 @@ What is open is listed below and, once a whole run has been made, in signoff/pen
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | `make signoff-function`, commit 07f1217 |
 | core_clk | 800 MHz at SS | met after repair at the clock tree (+0.08 ps) and at global routing (+0.01 ps) | runs p9, p10 |
 | sched_clk | 533 MHz at SS | met | runs p9, p10 |
-| Hold | met at SS and FF | -5.5 ps on one endpoint after the tree (p9); repair at global routing still running at the time of writing (p10) | runs p9, p10 |
+| Hold | met at SS and FF | -5.5 ps on one endpoint after the tree (p9), -115.6 ps (TNS -4.4 ns) after repair at global routing (p10), left to the ECO stage | runs p9, p10 |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,514 (signoff size: 79,500) | run p7 |
 | Placed instances | about 50,000 planned | 76,681 placed, 82,891 after the tree (taps, fill and macros aside) | runs p7, p9 |
 | Utilisation | 56% at floorplan | 56.0% at floorplan, 59% after placement | run p7 |
@@ -77,8 +77,8 @@ doc/size.rst. runs/ holds the run table and records.
 
 ## Open
 
-* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea with the constraints of the
-  following commit) was in global routing when this README was written.
+* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) was in detailed routing when
+  this README was written.
 * The clock tree puts the 154 clock gates and the 244 ungated registers on separate trees, and they arrive up to about
   120 ps apart. Hold repair covers it with delay cells (3,035 after the tree in p9).
 * Static IR drop is estimated in the specification only, not measured.
