@@ -380,7 +380,10 @@ Power grid
 
 VDD and VSS run on the M1 rails with M2 followpins, on vertical M5 straps (0.12 um every 5.4 um, which also cross the
 macros' M4 rails), and on horizontal M6 and vertical M7 straps. The feed points are bumps on M7, each rail's bumps 50 um
-apart in a staggered array. The integration notes must confirm the bump array with the chip.
+apart in a staggered array. The integration notes must confirm the bump array with the chip. scripts/bump_sources.tcl
+writes the feed points from the floorplan into signoff/bumps.toml (make bumps), where sign-off's drop analysis reads
+them. Each rail has a bump every 50 um in both directions, centred on the core, with the VSS array shifted by 25 um in x
+and y, and each bump lands on its rail's nearest M7 strap (15 VDD and 16 VSS points).
 
 The static drop is held to 3% of 0.7 V, 21 mV per rail. At the first estimate of 60 mW a rail carries about 86 mA, so
 each bump about 5.7 mA. The drop spreading from a bump through the M6 and M7 mesh is about

@@ -113,6 +113,8 @@ The routed netlist is run by make signoff.
 Open
 ----
 
-* Gate-level simulation waits for the first routed netlist.
+* Gate-level simulation has run on the clock-tree netlist of run p10 (signoff --only gatesim, 18 of 18 items, with
+  equiv, rtl and structure passing too), not yet on a routed netlist. rtl rests on random runs for 841 of 42,192
+  compare points.
 * The RTL's own assertions assume that the reset has acted. From a random start some of them can fire before the first
   reset, so they hold in RTL runs from a zero start only. Gate-level runs carry no assertions.

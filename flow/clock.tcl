@@ -28,3 +28,6 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# supplies of the clock, repair and hold buffers
+global_connect
