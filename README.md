@@ -6,10 +6,10 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Placed block, run p3](runs/p3_placed.png)
+![Block after global routing, run p10](runs/p10_global_route.png)
 
-Placed block after global placement (run p3): measurement buffers along the north edge, calibration stores south-west,
-track stores south-east, standard cells in blue.
+Block after global routing (run p10): measurement buffers along the north edge, calibration stores south-west, track
+stores south-east, standard cells in blue. Detailed routing had not finished when this picture was made.
 
 The block is not signed off. The flow now runs from RTL to GDS (`make final`), with eight scan chains stitched by
 placement, the clock trees and a timing ECO stage, but no run of `signoff run` over the whole routed layout has passed.
