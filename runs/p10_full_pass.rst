@@ -27,5 +27,31 @@ placement estimate of the tree stage had given a few tens of ps, so the skew com
 than from the tree's structure. These paths keep over 1 ns of setup slack, so delay cells can take them, which the ECO
 stage does (flow/eco.tcl puts an HB4xp67 in front of each pin that still misses hold after repair).
 
-Global routing took 60 minutes, 20 of them in hold repair, and detailed routing started with 23,071 violations after
-its first iteration.
+Global routing took 60 minutes, 20 of them in hold repair. Detailed routing took 39 minutes for its first two
+iterations and left 8,003 violations, most of them end-of-line keep-out and spacing on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing      17    238      0    969      0    278      0     18      0      1      0      0
+    Metal Spacing        0    188      0    474      0    110      0     25      0      7      0      1
+    Short                0    337      7    167      0     82      0      1      0      0      0      0
+    eolKeepOut           0   2919      0    265      0    162      0      9      0      0      0      3
+
+The next iteration came down only to about 7,000, so the router was still far from a clean result when this record
+was written, and it had not reached the final database, the GDS or extraction.
+
+Sign-off checks were run on the databases that existed, each with ``signoff run --only`` and its own output folder:
+
+============================================ ============================ ========================================
+Database                                     Checks                       Result
+============================================ ============================ ========================================
+clock tree (4_cts.odb, as p9)                size, structure, equiv,      pass; crossings failed on scan_out[7],
+                                             gatesim, rtl, crossings      timed against core_clk
+global route (5_1_grt.odb), commit 729cbf5   placement, macros, grid,     pass but grid: 19,896 supply pins of
+constraints                                  crossings, structure,        buffers added after the floorplan on no
+                                             equiv, size                  net, which the final report would connect
+============================================ ============================ ========================================
+
+rtl took 939 s and left 841 of 42,192 compare points to 20,000 random cycles. The placement check gave a core of
+38,817 um2 and 12,946 um2 of cells. Not run on any database of p10: routing, antenna, power, ir, drc, lvs and every
+timing check, which need the routed layout, and the project's own checks on a final layout (chain flush, floorplan,
+SLVT share, GDS layers). signoff/pending lists each of them.
