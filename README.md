@@ -32,7 +32,7 @@ What is open is listed below and, once a whole run has been made, in signoff/pen
 | Static IR drop | 3% per rail | not measured | |
 | Function sign-off | lock, design, bench, coverage, mutants | pass; lines and branches 100% with two proved exclusions, mutants 29 of 30 and 19 of 20 | `make signoff-function`, commit 07f1217 |
 | Netlist checks | gatesim, equiv, rtl, structure, size | pass on the clock-tree netlist of p9 | `signoff run --only`, run p9 |
-| Full sign-off | SIGNOFF PASS | not run on a routed layout | |
+| Full sign-off | SIGNOFF PASS | not run on a routed layout; signoff/pending lists each open check | |
 
 ## Build and test
 
@@ -77,8 +77,11 @@ doc/size.rst. runs/ holds the run table and records.
 
 ## Open
 
-* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) was in detailed routing when
-  this README was written.
+* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) had 8,003 routing violations
+  after two iterations of detailed routing, most of them end-of-line keep-out on M2, and had not finished when this
+  README was written. signoff/pending lists every check that waits for it.
+* RTL freeze is not declared yet, because the whole sign-off has not run. The outline is the floorplan's: core
+  241.0 x 160.65 um at 56% (38,817 um2, run p10).
 * The clock tree puts the 154 clock gates and the 244 ungated registers on separate trees, and they arrive up to about
   120 ps apart. Hold repair covers it with delay cells (3,035 after the tree in p9).
 * Static IR drop is estimated in the specification only, not measured.
