@@ -36,8 +36,8 @@ iterations and left 8,003 violations, most of them end-of-line keep-out and spac
     Short                0    337      7    167      0     82      0      1      0      0      0      0
     eolKeepOut           0   2919      0    265      0    162      0      9      0      0      0      3
 
-The next iteration came down only to about 7,000, so the router was still far from a clean result when this record
-was written, and it had not reached the final database, the GDS or extraction.
+The third iteration ended at 6,856 and the fourth was near 5,400, so the router was still far from a clean result
+when this record was written, and it had not reached the final database, the GDS or extraction.
 
 Sign-off checks were run on the databases that existed, each with ``signoff run --only`` and its own output folder:
 

@@ -77,8 +77,8 @@ doc/size.rst. runs/ holds the run table and records.
 
 ## Open
 
-* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) had 8,003 routing violations
-  after two iterations of detailed routing, most of them end-of-line keep-out on M2, and had not finished when this
+* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) had 6,856 routing violations
+  after three iterations of detailed routing, most of them end-of-line keep-out on M2, and had not finished when this
   README was written. signoff/pending lists every check that waits for it.
 * RTL freeze is not declared yet, because the whole sign-off has not run. The outline is the floorplan's: core
   241.0 x 160.65 um at 56% (38,817 um2, run p10).
