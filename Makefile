@@ -48,13 +48,13 @@ picture:
 
 # whole sign-off
 # every check runs even after one fails, and the target fails if any did
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_ARGS ?=
 OWN = build/signoff_own
 
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-own || status=1; \

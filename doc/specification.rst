@@ -315,6 +315,12 @@ together at 10 ns. Mode func holds scan_en at 0 by case analysis. Mode shift hol
 sched_rst_n inactive. The RTL declares scan_en, scan_in and scan_out, with scan_out tied low until stitching, which
 removes the tie cells.
 
+The flow itself reads constraints/flow.sdc, which is mode func with scan_en left free. The placer's repair then
+buffers the scan_en net (13,662 SE pins, left as one net when case analysis held it), and hold repair after the tree
+sees the paths from each flop into the next SI, which only mode shift uses. With scan_en free the lockup latch's output
+would be timed between the two asynchronous functional clocks, so flow.sdc sets a false path from it to sched_clk. Mode
+shift times that path with both clocks from one tester clock.
+
 Every register bank with an enable is behind a pyx_clock_gate: pipeline stages by their valid, FIFO entries by their
 write enable, configuration registers by their strobe, and the wrappers' registers by their request.
 

@@ -56,7 +56,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # clock tree
-export PYXIS_SDC = $(SDC_FILE)
+# the tree and the eco stage read the implementation constraints, which leave scan_en free
+export PYXIS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
@@ -65,6 +66,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # antennas
 # the technology LEF of asap7 has no antenna rules, so repair has nothing to mend, and its check took over

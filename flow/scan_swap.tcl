@@ -44,3 +44,7 @@ puts "scan swap: $swapped flops swapped"
 dict for {master_name count} $kept {
   puts "scan swap: $count $master_name kept"
 }
+
+# the flow leaves scan_en free, as constraints/flow.sdc does after the tree, so that the placer's repair buffers
+# its net and the stages after it see the paths into SI
+unset_case_analysis [get_ports scan_en]

@@ -2,7 +2,7 @@ VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 
 VIEWS_DIR ?= $(VIEWS_ROOT)/build/views
-VIEWS_ODB ?= $(VIEWS_ROOT)/build/flow/results/asap7/pyxis_bt/base/6_final.odb
+VIEWS_ODB ?= $(VIEWS_ROOT)/build/flow/results/asap7/pyxis_bt/eco/6_final.odb
 VIEWS_THREADS ?= 3
 # rcx extracts the routed database, and placement estimates stand in on one that is not routed yet
 VIEWS_PARASITICS ?= rcx

@@ -2,13 +2,15 @@ include = ["signoff/pyxis_bt.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the final database and GDS are those of the ECO stage, which starts from the routed flow's
 [vars]
 results = "build/flow/results/asap7/pyxis_bt/base"
+final = "build/flow/results/asap7/pyxis_bt/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
