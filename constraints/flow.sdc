@@ -5,10 +5,10 @@ source [file join [file dirname [file normalize [info script]]] func.sdc]
 # sign-off times both modes with scan_en held by case analysis
 unset_case_analysis [get_ports scan_en]
 
-# lockup latch of the last chain
-# with scan_en free, the latch's output to the first sched_clk flop of the chain would be timed between the two
-# asynchronous functional clocks. the path is used only in shift, where one tester clock drives both ports and the
-# shift mode times it
-if {[llength [get_cells -quiet scan_lockup]] > 0} {
-  set_false_path -through [get_pins scan_lockup/Q] -to [get_clocks sched_clk]
-}
+# clock crossings against one tester clock
+# in shift one tester clock drives both clock ports, so a crossing must also meet hold against the same edge with
+# each tree's latency. -reset_path drops the functional exceptions of these paths, so their bound is set again
+set_min_delay 0 -reset_path -from [get_clocks core_clk] -to [get_clocks sched_clk]
+set_min_delay 0 -reset_path -from [get_clocks sched_clk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks sched_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks sched_clk] -to [get_clocks core_clk]

@@ -317,9 +317,12 @@ removes the tie cells.
 
 The flow itself reads constraints/flow.sdc, which is mode func with scan_en left free. The placer's repair then
 buffers the scan_en net (13,662 SE pins, left as one net when case analysis held it), and hold repair after the tree
-sees the paths from each flop into the next SI, which only mode shift uses. With scan_en free the lockup latch's output
-would be timed between the two asynchronous functional clocks, so flow.sdc sets a false path from it to sched_clk. Mode
-shift times that path with both clocks from one tester clock.
+sees the paths from each flop into the next SI, which only mode shift uses. In shift one tester clock drives both
+clock ports, so the crossings between core_clk and sched_clk must also meet hold against the same edge, each through its
+own tree. flow.sdc therefore replaces the functional hold exceptions of the crossings by a minimum delay of 0 with clock
+latency, and sets their 1.25 ns bound again. The read pointer's synchroniser is the case in point: after the tree of run
+p11 the core_clk tree arrived 455 ps after the source, the sched_clk tree 252 ps, and its first stage missed hold by
+154 ps in shift.
 
 Every register bank with an enable is behind a pyx_clock_gate: pipeline stages by their valid, FIFO entries by their
 write enable, configuration registers by their strobe, and the wrappers' registers by their request.
