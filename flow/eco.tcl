@@ -29,14 +29,50 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair
-# hold may use the delay cells, as in the tree stage
+# router state
 # the router's state is rebuilt first, so that it can follow the changes incrementally
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route
 global_route -start_incremental
+
+# slow clock edges
+# a leaf whose sinks lie on both sides of a macro, or a memory's clock pin at the far corner of its macro, is routed
+# around the macro and reaches those pins with a slow edge. A clock buffer beside the slow pins, fed from the leaf,
+# gives them a sharp edge again. The wires are corner independent, so the slow corner's slew stands for the typical one
+set clock_slew_limit 50
+set slow_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+# the legaliser that insert_buffer calls is set up by a placement check first
+check_placement
+set clock_buffers 0
+dict for {net_name pins} $slow_pins {
+  set xs {}
+  set ys {}
+  set names {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend names [get_full_name $pin]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $names -location $location \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers for [llength [join [dict values $slow_pins]]] clock pins over $clock_slew_limit ps"
+
+# repair
+# hold may use the delay cells, as in the tree stage
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
