@@ -69,10 +69,33 @@ dict for {net_name pins} $slow_pins {
 }
 puts "eco: $clock_buffers clock buffers for [llength [join [dict values $slow_pins]]] clock pins over $clock_slew_limit ps"
 
+# output ports without a buffer
+# the chains' last flops were joined to scan_out after the flow had buffered its ports
+set port_buffers 0
+foreach port [get_ports -filter "direction==output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver_master ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_master [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[regexp {^(BUF|HB)} $driver_master]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $port \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers output port buffers"
+
 # repair
-# hold may use the delay cells, as in the tree stage
+# hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
+# sign-off's derated slews read a little higher than the flow's
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_design -verbose
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
