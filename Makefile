@@ -62,7 +62,7 @@ signoff: eco
 
 signoff-own: four-state check-platform check-platform-selftest check-gds-selftest check-slvt check-slvt-selftest \
 		scan-flush
-	$(MAKE) -f flow/flow.mk check-gds GDS=$(FINAL_GDS)
+	$(MAKE) check-gds GDS=$(FINAL_GDS)
 	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(FINAL_ODB)
 
 check-slvt:

@@ -30,11 +30,10 @@ foreach inst [$block getInsts] {
 }
 
 # router state
-# the router's state is rebuilt first, so that it can follow the changes incrementally
+# a full global_route here would drop every routed wire, so the router starts incrementally from the stored guides
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route
 global_route -start_incremental
 
 # slow clock edges
