@@ -38,8 +38,9 @@ rpt_tlast). The sink must accept it and may discard it.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final database into build/views/. The GDS is the flow's own
-6_final.gds. Each view comes from an OpenROAD session of its own with one corner's Liberty loaded, so that no view
+``make views`` writes the hand-off views of the final database into build/views/. By default that is the ECO
+stage's database (VIEWS_ODB names another), and the GDS is the ECO stage's 6_final.gds. The views of run p11 were
+built from its final database before the ECO stage, since the ECO's routing had not finished. Each view comes from an OpenROAD session of its own with one corner's Liberty loaded, so that no view
 mixes the slow and fast corners.
 
 ========================= ===================================================================================

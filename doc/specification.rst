@@ -399,8 +399,13 @@ each bump about 5.7 mA. The drop spreading from a bump through the M6 and M7 mes
 I / (2 pi) * Rs * pitch / width * ln(25 um / 0.5 um), with Rs about 0.39 ohm a square on both layers. Straps of 0.544 um
 every 5.4 um give about 14 mV, leave 7 mV to M5, the vias and the rails, and take about a quarter of the M6 and M7
 tracks, so the signal plan counts on no more than three quarters of those layers. The V6 via arrays use a cut pitch of
-0.078 um, since pdngen's own arrays stand 34 nm apart where the deck asks for 45 nm. The drop has not yet been
-measured.
+0.078 um, since pdngen's own arrays stand 34 nm apart where the deck asks for 45 nm.
+
+Sign-off measured 23.6 mV (3.37%) on VDD and 30.9 mV (4.41%) on VSS in run p11, at 94.8 mW on the workload, of which
+70.0 mW is the memories' Liberty and stated power. The power is about 1.6 times the estimate above, and the drop, like
+the estimate, grows with the distance from the bumps. It peaks along the west and east edges of the core, which lie
+about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um), so the limit asks for either a denser bump array there or wider M6 and M7
+straps. Both change the grid and need a new run.
 
 Reduced stack
 -------------

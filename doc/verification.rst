@@ -113,8 +113,15 @@ The routed netlist is run by make signoff.
 Open
 ----
 
-* Gate-level simulation has run on the clock-tree netlist of run p10 (signoff --only gatesim, 18 of 18 items, with
-  equiv, rtl and structure passing too), not yet on a routed netlist. rtl rests on random runs for 841 of 42,192
-  compare points.
+* Gate-level simulation, equiv, rtl and structure passed on the routed final netlist of run p11 (the whole
+  ``signoff run`` of runs/p11_routed.rst), not yet on a netlist after the ECO stage, whose routing has not finished.
+  rtl rests on random runs for the compare points that the proof leaves open.
 * The RTL's own assertions assume that the reset has acted. From a random start some of them can fire before the first
   reset, so they hold in RTL runs from a zero start only. Gate-level runs carry no assertions.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 07f1217. The whole sign-off of run p11 asked for no RTL change, and the function checks
+of that run (bench, coverage, mutants, gatesim, equiv, rtl, crossings) passed on the frozen RTL and its routed
+netlist. After freeze an RTL change needs a reason from a report, a review or a failing test.

@@ -22,6 +22,9 @@ p8    p7, -balance_levels    clock tree   0         0         n/a       -58   n/
 p9    91466ea, p7's place    clock tree   0         0         n/a       -5.5  n/a      n/a   79,514    82,891   n/a
 p10   91466ea, make          clock tree   0         0         n/a       -5.5  n/a      n/a   79,514    82,891   n/a
 p10   91466ea, make          global route 0 [6]_    0         n/a       -116  0        n/a   79,514    n/a      n/a
+p11   d3eb341, make          clock tree   0         0         n/a       +10   n/a      n/a   79,514    n/a      n/a
+p11   d3eb341, make          global route 0 [7]_    0         n/a       -20   0        n/a   79,514    n/a      n/a
+p11   d3eb341, make          final [8]_   +23       0         n/a       -131  0        0     79,514    84,232   12,760
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -40,6 +43,12 @@ instance count were not taken, and its area is the placer's design area less the
 
 .. [6] After repair. Before it, -118 ps over 222 endpoints with global-route parasitics.
 
+.. [7] After repair. Before it, -75 ps over 216 endpoints with global-route parasitics.
+
+.. [8] Sign-off's own figures on the routed final database before the ECO stage, at SS except hold, which is the
+   worst of every mode and corner (-131 ps in shift at SS; -26 ps in func at FF). DRC counts violations beyond the
+   stock markers. Placed insts is sign-off's placed cells.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off.

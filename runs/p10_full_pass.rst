@@ -55,3 +55,6 @@ rtl took 939 s and left 841 of 42,192 compare points to 20,000 random cycles. Th
 38,817 um2 and 12,946 um2 of cells. Not run on any database of p10: routing, antenna, power, ir, drc, lvs and every
 timing check, which need the routed layout, and the project's own checks on a final layout (chain flush, floorplan,
 SLVT share, GDS layers). signoff/pending lists each of them.
+
+A second start of p10's detailed routing from its global-route database was stopped in its second iteration, once
+p10's placed database showed scan_en as one unbuffered net. Run p11 (p11_routed.rst) replaced it.

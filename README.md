@@ -6,33 +6,37 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Block after global routing, run p10](runs/p10_global_route.png)
+![Routed block, run p11](runs/p11_routed.png)
 
-Block after global routing (run p10): measurement buffers along the north edge, calibration stores south-west, track
-stores south-east, standard cells in blue. Detailed routing had not finished when this picture was made.
+Routed block (run p11, M2 to M7 drawn from its GDS): measurement buffers along the north edge, calibration stores
+south-west, track stores south-east, the power mesh of M5 to M7 over everything.
 
-The block is not signed off. The flow now runs from RTL to GDS (`make final`), with eight scan chains stitched by
-placement, the clock trees and a timing ECO stage, but no run of `signoff run` over the whole routed layout has passed.
-What is open is listed below and, once a whole run has been made, in signoff/pending.
+The block is not signed off. The flow runs from RTL to GDS (`make final`) and detailed routing ends clean. The whole
+`signoff run` on the routed database of run p11 ends SIGNOFF OPEN: every check passes but slack (hold), clocks
+(clock-pin slew), electrical (slew, unbuffered scan_out ports) and ir (static drop), which stand in signoff/pending with
+their figures. The timing ECO stage that repairs the first three has not yet routed its changes incrementally.
+
+The RTL is frozen at commit 07f1217 (see RTL freeze below).
 
 ## Targets and results
 
 | Target | Goal | Result | Source |
 | --- | --- | --- | --- |
-| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | `make signoff-function`, commit 07f1217 |
-| core_clk | 800 MHz at SS | met after repair at the clock tree (+0.08 ps) and at global routing (+0.01 ps) | runs p9, p10 |
-| sched_clk | 533 MHz at SS | met | runs p9, p10 |
-| Hold | met at SS and FF | -5.5 ps on one endpoint after the tree (p9), -115.6 ps (TNS -4.4 ns) after repair at global routing (p10), left to the ECO stage | runs p9, p10 |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,514 (signoff size: 79,500) | run p7 |
-| Placed instances | about 50,000 planned | 76,681 placed, 82,891 after the tree (taps, fill and macros aside) | runs p7, p9 |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 59% after placement | run p7 |
-| Outline | about 1.5:1 | core 241.0 x 160.65 um | run p3 |
-| SLVT share | at most 25% of instances | 0.54% after the tree | run p9 |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all | runs p9, make ci |
-| Static IR drop | 3% per rail | not measured | |
-| Function sign-off | lock, design, bench, coverage, mutants | pass; lines and branches 100% with two proved exclusions, mutants 29 of 30 and 19 of 20 | `make signoff-function`, commit 07f1217 |
-| Netlist checks | gatesim, equiv, rtl, structure, size | pass on the clock-tree netlist of p9 | `signoff run --only`, run p9 |
-| Full sign-off | SIGNOFF PASS | not run on a routed layout; signoff/pending lists each open check | |
+| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | `signoff run`, run p11 |
+| core_clk | 800 MHz at SS | met, +23.0 ps (func, SS, extracted) | `signoff run`, run p11 |
+| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | `signoff run`, run p11 |
+| Hold | met in every mode and corner | func: +22.5 ps SS, +0.2 ps TT, -25.9 ps FF (24 FIFO SI pins); shift: -131.1 ps SS, -108.7 ps TT, -97.8 ps FF (read pointer synchroniser); open, for the ECO stage | `signoff run`, run p11 |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,514 (signoff size: 79,500) | run p11 |
+| Placed instances | about 50,000 planned | 84,232 placed cells in the final database | `signoff run`, run p11 |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.2% in the final database | runs p11 |
+| Outline | about 1.5:1 | die 245.579 x 165.24 um, core 241.218 x 160.92 um (1.50:1) | run p11 |
+| SLVT share | at most 25% of instances | 1.16% | `make signoff-own`, run p11 |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; flush passes on the final netlist | run p11 |
+| Static IR drop | 3% per rail | VDD 3.37% (23.6 mV), VSS 4.41% (30.9 mV) at 94.8 mW; open | `signoff run`, run p11 |
+| Power | none set | 94.8 mW on the workload, 70.0 mW of it in the memories | `signoff run`, run p11 |
+| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers | `signoff run`, run p11 |
+| Function sign-off | lock, design, bench, coverage, mutants | pass; lines and branches 100% with two proved exclusions, mutants 29 of 30 and 19 of 20 | `signoff run`, run p11 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical and ir in signoff/pending | `signoff run --record`, run p11 |
 
 ## Build and test
 
@@ -75,21 +79,33 @@ The specification is doc/specification.rst, the ports and formats doc/interface.
 doc/design_review.rst, verification doc/verification.rst, the reference model doc/model.rst and the size
 doc/size.rst. runs/ holds the run table and records.
 
+## RTL freeze
+
+The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-off of run p11 asked for no RTL
+change: its misses are hold, clock and data slew and static drop, which the flow and the ECO stage answer. After freeze
+an RTL change needs a reason from a report, a review or a failing test.
+
+The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
+(38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan and 62.2% in the final
+database. The flow still derives it from CORE_UTILIZATION = 56 and CORE_ASPECT_RATIO = 0.667, which give it for the
+frozen netlist.
+
 ## Open
 
-* The whole sign-off on a routed layout. The first full pass (run p10, at commit 91466ea) had 6,856 routing violations
-  after three iterations of detailed routing, most of them end-of-line keep-out on M2, and had not finished when this
-  README was written. signoff/pending lists every check that waits for it.
-* RTL freeze is not declared yet, because the whole sign-off has not run. The outline is the floorplan's: core
-  241.0 x 160.65 um at 56% (38,817 um2, run p10).
-* The clock tree puts the 154 clock gates and the 244 ungated registers on separate trees, and they arrive up to about
-  120 ps apart. Hold repair covers it with delay cells (3,035 after the tree in p9).
-* Static IR drop is estimated in the specification only, not measured.
+* Hold in both modes, clock-pin slew (145 ps at TT against 60 on 34 pins), data slew on 11 FIFO pins and buffers on
+  scan_out[0] to scan_out[4] miss in run p11's final database. The ECO stage (flow/eco.tcl) repairs all of them in its
+  own timing, but its detailed route restarted every net of the routed database instead of the 269 that it changed
+  (runs/p11_routed.rst), so no sign-off has run on its result. Finding why is the next step.
+* Static IR drop is 3.37% on VDD and 4.41% on VSS against 3%, at 94.8 mW where the plan estimated about 60 mW. The
+  drop grows with the distance from the bumps and peaks at the core's west and east edges. Denser bumps or wider
+  M6 and M7 straps need a new grid and a new run.
+* The clock tree puts the 156 clock gates and the ungated registers on separate trees. In run p11 the port registers
+  sat within 51 ps of the mean arrival (limit 62.5 ps at core_clk), and the clock skew was 135 ps.
 * The flow's CI check judges unconstrained endpoints in mode func only. In mode shift OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so gated registers read as unconstrained there.
-* The flow repairs in mode func only. The scan links are timed there too, since the scan flops' SI checks do not
-  depend on scan_en, but mode shift itself gets no repair.
+* The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
+  has no repair in mode shift itself, and the run p11 that made the current database read scan_en free but not yet the
+  crossings' hold.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
-* The hand-off views were tried on the trial clock-tree database with placement estimates only.
-* The ECO stage (flow/eco.tcl) has not yet run on a routed database.
+* The hand-off views are built from run p11's final database before the ECO stage.
