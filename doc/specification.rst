@@ -404,8 +404,8 @@ tracks, so the signal plan counts on no more than three quarters of those layers
 Sign-off measured 23.6 mV (3.37%) on VDD and 30.9 mV (4.41%) on VSS in run p11, at 94.8 mW on the workload, of which
 70.0 mW is the memories' Liberty and stated power. The power is about 1.6 times the estimate above, and the drop, like
 the estimate, grows with the distance from the bumps. It peaks along the west and east edges of the core, which lie
-about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um), so the limit asks for either a denser bump array there or wider M6 and M7
-straps. Both change the grid and need a new run.
+about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um), so the limit asks for either a denser bump
+array there or wider M6 and M7 straps. Both change the grid and need a new run.
 
 Reduced stack
 -------------

@@ -92,9 +92,9 @@ layer check. The constraints set no slew limit on clock paths, so no clock-pin s
 .. image:: p11_ir_drop.png
 
 Static drop of VDD (left) and VSS (right) from sign-off's pin voltages (scripts/ir_map.py), blue for none and red for
-30.9 mV. The drop grows with the distance from the bumps (50 um apart) and is largest along the west and east edges
-of the core, about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um). The workload drew 94.8 mW, where the plan estimated about 60 mW,
-70 mW of it in the memories' Liberty and stated power.
+30.9 mV. The drop grows with the distance from the bumps (50 um apart) and is largest along the west and east edges of
+the core, about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um). The workload drew 94.8 mW, where
+the plan estimated about 60 mW, 70 mW of it in the memories' Liberty and stated power.
 
 ECO stage
 ---------
@@ -110,7 +110,9 @@ net instead::
     Completing 30% with 941475 violations.
 
 The first try, which ran a full global_route before the incremental one, did the same, and the second try without it
-gave the same count. Every net of the final database carries its wires and guides, so the cause lies in how the ECO
-session hands the routed nets to the detailed router, and it is not found yet. The run was left to finish in the
+gave the same count. Every net of the final database carries its wires and guides. The likely cause is that global
+routing in incremental mode, started from a database, treats every net as changed and writes new guides for all of
+them, which the routed wires no longer follow. Keeping the unchanged nets' guides through the incremental step is the
+next thing to try. The run was left to finish in the
 background, at a full route's cost, and no sign-off ran on its result. Until the ECO's routing works, the misses of
 slack, clocks and electrical above stand in signoff/pending with the figures of the database before it.
