@@ -69,7 +69,8 @@ Check                   Result
 ======================= ===================================================================================
 routing                 pass, 0 router violations
 drc                     pass, 0 violations beyond the stock markers (64,613)
-lvs, antenna            pass (asap7 has no LVS deck and no antenna rules; signoff traces metal to pins)
+lvs                     pass (asap7 has no LVS deck; signoff traces metal to the cells' pins); antenna N/A,
+                        since the kit has no antenna rules
 grid, placement, macros pass; 84,232 placed cells, utilisation 62.2%, core 38,816.8 um2, die 40,579.5 um2
 power                   94.8 mW on the workload: internal 46.3, switching 8.6, leakage 1.9, memories 70.0
 ir                      fail: VDD 3.37% (23.6 mV), VSS 4.41% (30.9 mV) against 3%
