@@ -10,13 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # extracted parasitics
-# the kit has one set of extraction rules, so both corners read the same file
-cd $::env(RESULTS_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_start.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco_start.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_start.spef
+# the final report's extraction of the start database is read, because extract_parasitics drops the detailed
+# router's patches (sign-off's layout notes, routing) and this session routes again. The kit has one set of
+# extraction rules, so both corners read the same file
+set start_spef [file rootname $::env(ECO_START)].spef
+read_spef -corner slow $start_spef
+read_spef -corner fast $start_spef
 
 report_worst_slack -max
 report_worst_slack -min
