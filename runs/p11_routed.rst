@@ -102,18 +102,30 @@ ECO stage
 
 The ECO stage was run on this database with the changes that the sign-off asked for: flow.sdc gives the crossings a
 minimum delay of 0 with clock latency (their shift-mode hold), a clock buffer goes beside the slow pins of each leaf
-over 50 ps at SS, each output port driven by something other than a buffer gets a BUFx2, and repair_design takes
-slews within 10% of the limit. With extracted parasitics it started from setup +17.3 ps and hold -130.1 ps, and put
-in 16 clock buffers for 78 pins, 5 port buffers, 27 slew buffers and 91 delay cells for 85 hold endpoints, leaving no
-hold miss in its own timing. Its detailed route, which should have rerouted the 269 changed nets, restarted every
-net instead::
+over 50 ps at SS, each output port driven by something other than a buffer gets a BUFx2, and repair_design takes slews
+within 10% of the limit. With extracted parasitics it started from setup +17.3 ps and hold -130.1 ps, and put in 16
+clock buffers for 78 pins, 5 port buffers, 27 slew buffers and 91 delay cells for 85 hold endpoints, leaving no hold
+miss in its own timing. Its detailed route, which should have rerouted the 269 changed nets, did not get through. Five
+tries were made:
 
-    Completing 30% with 941475 violations.
+===== ================================================================ =============================================
+Try   ECO session                                                      Detailed route
+===== ================================================================ =============================================
+1     extraction in the session, full global_route, then incremental   941,475 violations at 30% of iteration 0
+2     extraction in the session, incremental global routing only       941,475 violations at 30% of iteration 0
+3     as 2, with the unchanged nets' guides put back afterwards        941,475 violations at 30% of iteration 0
+4     as 3, with the final report's SPEF read instead of extracting   stopped at 20% of iteration 0 on DRT-1231
+5     as 4, with the wires of every net of a cell within 2 um of a     stopped at the same pin
+      changed cell removed too (9,051 nets)
+===== ================================================================ =============================================
 
-The first try, which ran a full global_route before the incremental one, did the same, and the second try without it
-gave the same count. Every net of the final database carries its wires and guides. The likely cause is that global
-routing in incremental mode, started from a database, treats every net as changed and writes new guides for all of
-them, which the routed wires no longer follow. Keeping the unchanged nets' guides through the incremental step is the
-next thing to try. The run was left to finish in the
-background, at a full route's cost, and no sign-off ran on its result. Until the ECO's routing works, the misses of
-slack, clocks and electrical above stand in signoff/pending with the figures of the database before it.
+::
+
+    [ERROR DRT-1231] Pin u_report.g_entry\[37\].word\[22\]$_DFF_P_/D does not have access point
+
+Sign-off's layout notes say that extract_parasitics drops the detailed router's patches, which fits the first three
+tries, and flow/eco.tcl now reads the final report's SPEF. It no longer puts the guides back, which changed nothing
+in try 3, so the committed script is try 4 without that step and has not been run as it stands. The pin that then has no access point belongs to an
+unchanged FIFO flop, and removing its neighbours' wires did not give it one, so the cause lies in the cells placed
+next to it rather than in routing. Finding it is the next step. No sign-off ran on an ECO result, and the misses of
+slack, clocks and electrical above stand in signoff/pending with the figures of the database before the ECO.

@@ -94,9 +94,9 @@ frozen netlist.
 
 * Hold in both modes, clock-pin slew (145 ps at TT against 60 on 34 pins), data slew on 11 FIFO pins and buffers on
   scan_out[0] to scan_out[4] miss in run p11's final database. The ECO stage (flow/eco.tcl) repairs all of them in its
-  own timing, but its detailed route restarted every net of the routed database instead of the 269 that it changed
-  (runs/p11_routed.rst), so no sign-off has run on its result. Global routing in incremental mode most likely gave
-  every net new guides. Keeping the unchanged nets' guides is the next step.
+  own timing, but its detailed route has not yet got through: with extraction in the session it saw 941,475
+  violations, and with the final report's SPEF it stops on a pin without an access point (DRT-1231) beside the new
+  cells (runs/p11_routed.rst). No sign-off has run on an ECO result.
 * Static IR drop is 3.37% on VDD and 4.41% on VSS against 3%, at 94.8 mW where the plan estimated about 60 mW. The
   drop grows with the distance from the bumps and peaks at the core's west and east edges. Denser bumps or wider
   M6 and M7 straps need a new grid and a new run.
