@@ -54,8 +54,15 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
-macro_mw = { fakeram_256x64 = 2.5, fakeram_256x128 = 4.0 }   # full activity
+# each macro draws 2.5 mW (256x64) or 4 mW (256x128) at full activity. macro_mw is added to the Liberty's own
+# power, which gives every fakeram about 2.28 mW at 800 MHz (clock pin 2 x 1.345 pJ a cycle, leakage 0.129 mW),
+# so only the remainder is stated here
+macro_mw = { fakeram_256x64 = 0.22, fakeram_256x128 = 1.72 }
 
 [[goal]]
 figure = "bench_sweep_cycles"  # workload run, FIGURE sweep_cycles
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 56% utilisation, 245.579 x 165.24 um
+max = 40580
