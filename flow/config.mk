@@ -40,10 +40,10 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
-# the aspect ratio is height over width
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.667
-export CORE_MARGIN = 2.16
+# the outline frozen with the RTL, first sized at 56% utilisation and a height of two thirds of the width, with a
+# 2.16 um margin (eight rows) round the core
+export DIE_AREA = 0 0 245.579 165.24
+export CORE_AREA = 2.16 2.16 243.378 163.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -54,6 +54,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# slews are repaired to 80% of the limit, because routed wires read up to 15% slower than the estimates
+# (368 ps against 320 on long scan links in run p11)
+export SLEW_MARGIN = 20
 
 # clock tree
 # the tree and the eco stage read the implementation constraints, which leave scan_en free

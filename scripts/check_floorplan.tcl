@@ -42,8 +42,19 @@ proc level {layer_name} {
 }
 
 # outline
-set utilisation [setting CORE_UTILIZATION]
-verdict [expr {$utilisation == 56}] CORE_UTILIZATION "$utilisation%, target 56%"
+# the die and core frozen with the RTL, in the settings and in the database
+set frozen_die {0 0 245.579 165.24}
+set frozen_core {2.16 2.16 243.378 163.08}
+foreach {name frozen box} [list DIE_AREA $frozen_die $die CORE_AREA $frozen_core $core] {
+  set value [setting $name]
+  verdict [expr {[llength $value] == 4 && [lmap number $value {format %.3f $number}] eq [lmap number $frozen {format %.3f $number}]}] \
+    $name "setting {$value}, frozen {$frozen}"
+  set placed [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set expected [lmap number $frozen {format %.2f $number}]
+  verdict [expr {$placed eq $expected}] [string tolower $name] "database {$placed}, frozen {$expected}"
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+verdict [expr {$die_area <= 40580}] die_area_um2 [format "%.1f um2, at most 40,580" $die_area]
 set property [odb::dbDoubleProperty_find $block floorplan_utilisation]
 if {$property eq "NULL"} {
   verdict 0 utilisation "the database holds no floorplan utilisation"
