@@ -2,7 +2,11 @@
 # each macro's clock pin joins the net at the clock pin of its wrapper's input clock gate. The address and write
 # data registers behind that gate then launch after the macro's edge, so the macro's inputs meet hold with few
 # buffers and keep most of a cycle for setup.
+# a buffer beside each memory's clock pin drives it, because the pin lies at the far corner of the macro, up to
+# 30 um from the gate's leaf, and reached it with a 105 ps edge at SS in run p11
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set memory_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach inst_name $::memory_clocks {
   set wrapper [string range $inst_name 0 end-[string length u_macro]]
   set gate [$block findInst ${wrapper}u_input_gate.u_cell]
@@ -10,15 +14,73 @@ foreach inst_name $::memory_clocks {
     utl::error FLW 30 "no input clock gate beside $inst_name"
   }
   set net [[$gate findITerm CLK] getNet]
-  [[$block findInst $inst_name] findITerm clk] connect $net
-  puts "clock tree: $inst_name on [$net getName]"
+  set memory [$block findInst $inst_name]
+  set clock_pin [$memory findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $memory_clock_buffer "${wrapper}memory_clock_buffer"]
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "${wrapper}memory_clock"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm Y] connect $buffered
+  $clock_pin connect $buffered
+  puts "clock tree: $inst_name on [$net getName] through [$buffer getName]"
 }
+detailed_placement
 
 # port budgets follow the tree
 # the constraints take the ports' budgets from the mean clock arrival once the tree is built, so they are read
 # again here and timing is repaired against them rather than against ideal clocks
 set ::clock_tree_built 1
 read_sdc $::env(PYXIS_SDC)
+estimate_parasitics -placement
+
+# slow clock pins
+# a few sinks hang on a trunk, or on a leaf of a small gated tree that spans the core (the sched_clk registers,
+# 107 um tall), and the routed edge there runs well over the estimate. Each group of such pins within 15 um of
+# each other gets a buffer at its centre, fed from the same net. The limit is 60 ps at TT, and 40 ps at SS in this
+# estimate leaves room for the routing
+check_placement
+set slow_limit 40
+set group_span [expr {15.0 * $dbu}]
+set slow_groups {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] <= $slow_limit} {
+    continue
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set placed 0
+  for {set index 0} {$index < [llength $slow_groups]} {incr index} {
+    lassign [lindex $slow_groups $index] group_net group_x group_y members
+    if {$group_net eq $net_name && abs($group_x - $x) <= $group_span && abs($group_y - $y) <= $group_span} {
+      lappend members [list $x $y [get_full_name $pin]]
+      lset slow_groups $index [list $group_net $group_x $group_y $members]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend slow_groups [list $net_name $x $y [list [list $x $y [get_full_name $pin]]]]
+  }
+}
+set sink_buffers 0
+foreach group $slow_groups {
+  set members [lindex $group 3]
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap member $members {lindex $member 2}] \
+    -location $location -buffer_name clock_sink_buffer_$sink_buffers -net_name clock_sink_net_$sink_buffers
+  set sink_net [$block findNet clock_sink_net_$sink_buffers]
+  if {$sink_net ne "NULL"} {
+    $sink_net setSigType CLOCK
+  }
+  incr sink_buffers
+}
+puts "clock tree: $sink_buffers buffers for slow clock pins"
 estimate_parasitics -placement
 
 # hold buffers

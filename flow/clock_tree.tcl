@@ -2,6 +2,16 @@
 # the platform estimates clock wires at its signal layers' resistance, and the trunks run on M5
 set_wire_rc -clock -layer M5
 
+# tree settings
+# the clock gates count as macro sinks, which the builder clustered four at a time over up to 168 um in run p11, and
+# register leaves spanned up to 50 um, some across a track store, so that 34 clock pins saw up to 145 ps at TT.
+# Both are held to a size that keeps a leaf's wire short and on one side of a macro. The builder's own choice of
+# buffer (BUFx24 at every level) stands. No non-default rule is set on the trunks, because the slow edges of
+# run p11 were all at leaves, and clock nets already route on M4 to M7 only
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30]
+
 # memories off the tree
 # the tree builder gives the macros a tree of their own, which clocked them apart from the registers that feed them
 # and cost 7,908 hold buffers at their inputs. Their clock pins are taken off here and joined to the tree once it
