@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set chain_count 8
 set strip_height 5.4
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 proc clock_source {net} {
   # walk up through clock gates and buffers to the clock port
@@ -166,7 +167,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $previous
+
+  # port buffer
+  # the flow buffered its ports before the chains existed, so each scan_out gets its buffer here, at its pin
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation $pin_x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  }
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   puts "scan chain $chain: $length flops"
 }
 puts "scan chains: $total flops, [llength $sched_flops] on sched_clk behind a lockup latch"
