@@ -44,7 +44,7 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt \
 		openroad -no_init -exit scripts/layout_boxes.tcl > build/picture/log.txt
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/layout.png 640
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt build/picture/layout.png 1100
 
 # whole sign-off
 # every check runs even after one fails, and the target fails if any did
