@@ -5,9 +5,9 @@ set_wire_rc -clock -layer M5
 # tree settings
 # the clock gates count as macro sinks, which the builder clustered four at a time over up to 168 um in run p11, and
 # register leaves spanned up to 50 um, some across a track store, so that 34 clock pins saw up to 145 ps at TT.
-# Both are held to a size that keeps a leaf's wire short and on one side of a macro. The builder's own choice of
-# buffer (BUFx24 at every level) stands. No non-default rule is set on the trunks, because the slow edges of
-# run p11 were all at leaves, and clock nets already route on M4 to M7 only
+# Both are held to a size that keeps a leaf's wire short and on one side of a macro. The builder's own choices stand
+# for the rest: BUFx24 at every level, and its non-default rule of double spacing on the trunk nets (331 nets in
+# run p11, no leaf), since the slow edges of run p11 were all at leaves. Clock nets route on M4 to M7
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30]
