@@ -388,24 +388,79 @@ Power grid
 ----------
 
 VDD and VSS run on the M1 rails with M2 followpins, on vertical M5 straps (0.12 um every 5.4 um, which also cross the
-macros' M4 rails), and on horizontal M6 and vertical M7 straps. The feed points are bumps on M7, each rail's bumps 50 um
-apart in a staggered array. The integration notes must confirm the bump array with the chip. scripts/bump_sources.tcl
-writes the feed points from the floorplan into signoff/bumps.toml (make bumps), where sign-off's drop analysis reads
-them. Each rail has a bump every 50 um in both directions, centred on the core, with the VSS array shifted by 25 um in x
-and y, and each bump lands on its rail's nearest M7 strap (15 VDD and 16 VSS points).
+macros' M4 rails), and on horizontal M6 and vertical M7 straps. The feed points are bumps on M7. Each rail has one bump
+every 50 um in x and y, and the VSS lattice is shifted by 25 um in both directions against the VDD lattice. A bump is
+modelled as a 20 um square pad, which feeds every crossing of its rail's M7 and M6 straps beneath it, about 13 points a
+bump. The integration notes must confirm the bump array and pad with the chip. scripts/bump_sources.tcl takes the
+straps from the floorplan database and writes the feed points into signoff/bumps.toml (make bumps), where sign-off's
+drop analysis reads them.
 
-The static drop is held to 3% of 0.7 V, 21 mV per rail. At the first estimate of 60 mW a rail carries about 86 mA, so
-each bump about 5.7 mA. The drop spreading from a bump through the M6 and M7 mesh is about
-I / (2 pi) * Rs * pitch / width * ln(25 um / 0.5 um), with Rs about 0.39 ohm a square on both layers. Straps of 0.544 um
-every 5.4 um give about 14 mV, leave 7 mV to M5, the vias and the rails, and take about a quarter of the M6 and M7
+The core (241.2 x 160.9 um) is not a whole number of pitches, so one rail always stands more than half a pitch from
+some edge. The script places the lattice origin so that the farthest core point from a bump of either rail is as near
+as possible, 43.4 um. The lattices then have the following bumps and distances from the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Feed points
+     - West
+     - East
+     - South
+     - North
+   * - VDD
+     - 20 (5 x 4)
+     - 252
+     - 5.8 um
+     - 35.5 um
+     - 5.5 um
+     - 5.4 um
+   * - VSS
+     - 15 (5 x 3)
+     - 209
+     - 30.7 um
+     - 10.5 um
+     - 30.5 um
+     - 30.4 um
+
+The static drop is held to 3% of 0.7 V, 21 mV per rail. The memories draw 38 mW at full activity (12 x 2.5 mW and
+2 x 4 mW), and the standard cells took 24.8 mW on the workload in run p11, so a rail carries about 90 mA for 62.8 mW.
+That is 4.5 mA for each VDD bump and 6.0 mA for each VSS bump. The drop spreading from a pad through the M6 and M7 mesh
+is about I / (2 pi) * Rs * pitch / width * ln(R / r), with Rs about 0.39 ohm a square on both layers, r the pad's half
+width of 10 um and R the 43 um to the farthest core point. Straps of 0.544 um every 5.4 um give about 5.4 mV on VSS and
+4.1 mV on VDD, leave the rest of the budget to M5, the vias and the rails, and take about a quarter of the M6 and M7
 tracks, so the signal plan counts on no more than three quarters of those layers. The V6 via arrays use a cut pitch of
 0.078 um, since pdngen's own arrays stand 34 nm apart where the deck asks for 45 nm.
 
-Sign-off measured 23.6 mV (3.37%) on VDD and 30.9 mV (4.41%) on VSS in run p11, at 94.8 mW on the workload, of which
-70.0 mW is the memories' Liberty and stated power. The power is about 1.6 times the estimate above, and the drop, like
-the estimate, grows with the distance from the bumps. It peaks along the west and east edges of the core, which lie
-about 45 um from the nearest column of VSS bumps (x = 46.4 and 197.6 um), so the limit asks for either a denser bump
-array there or wider M6 and M7 straps. Both change the grid and need a new run.
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points on run p11's database
+     - Power
+     - VDD drop
+     - VSS drop
+   * - Former array, a point on the nearest strap per bump, former memory power
+     - 94.8 mW
+     - 23.6 mV (3.37%)
+     - 30.9 mV (4.41%)
+   * - Former array, corrected memory power
+     - 62.9 mW
+     - 15.9 mV (2.27%)
+     - 20.1 mV (2.88%)
+   * - Lattice above, a point at the crossing nearest each bump
+     - 62.9 mW
+     - 16.5 mV (2.36%)
+     - 14.5 mV (2.07%)
+   * - Lattice and pads above
+     - 62.9 mW
+     - 7.5 mV (1.06%)
+     - 5.6 mV (0.80%)
+
+The former array stood 46 um from the west and east edges on VSS. The lattice keeps both rails below 2.7% even with a
+single point for each bump, and the pads add the rest of the margin. With pads, the worst point of both rails is one
+BUFx24 clock delay buffer (delaybuf_6_core_clk at 214.5, 39.7 um) in the channel between the two track memories at the
+south-east corner. Away from it, 99.9% of the cell pins see less than 3.9 mV on VDD and 3.4 mV on VSS.
 
 Reduced stack
 -------------
