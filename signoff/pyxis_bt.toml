@@ -84,3 +84,12 @@ reason = "every stored context has 0 <= P01 <= P00, so the predicted P00 and P01
 module = "pyx_engine_loop"
 text = ["if (gain0_overflow)", "if (gain1_overflow)", "gain1_s8 <= gain1_product_s7[40] ?"]
 reason = "0 <= P01' <= P00' <= S < 2^(e+1) and the reciprocal is below 2^16, so both gain products stay below 2^(e+17) and K0 and K1 below their limit of 2^19"
+
+# hand-off views in views/, which make views-refresh copies from a fresh make views
+[[rebuilt]]
+committed = "views/pyxis_bt.lef"
+built = "build/views/pyxis_bt.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

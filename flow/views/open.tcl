@@ -3,7 +3,7 @@ source_env_var_if_exists PLATFORM_TCL
 
 # one corner a session
 # with both corners loaded the fast view would take the slow clock-to-output and hide hold at the top
-foreach library $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
+foreach library $::env(VIEW_LIBRARIES) {
   read_liberty $library
 }
 

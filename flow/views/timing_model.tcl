@@ -2,9 +2,8 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-set ::writing_timing_model 1
 read_sdc $::env(VIEW_SDC)
 # read the parasitics again, because a port load set after read_spef is timed wrongly until then
 read_spef $::env(VIEW_SPEF)
 
-write_timing_model -library_name pyxis_bt_$::env(VIEW_MODE)_$::env(VIEW_CORNER) -cell_name pyxis_bt $::env(VIEW_OUTPUT)
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name pyxis_bt $::env(VIEW_OUTPUT)

@@ -1,0 +1,95 @@
+import json
+import os
+import re
+import sys
+import tomllib
+
+RAILS = ("VDD", "VSS")
+
+
+def fail(message):
+    sys.exit(f"error: {message}")
+
+
+def read_log(path):
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
+    with open(path) as stream:
+        text = stream.read()
+    figures = {}
+    for key, label in (("supply", "Supply voltage"), ("worst", "Worstcase IR drop"), ("average", "Average IR drop"),
+                       ("percent", "Percentage drop")):
+        match = re.search(rf"^{label}\s*:\s*([-0-9.e+]+)", text, re.M)
+        if not match:
+            fail(f"no '{label}' line in {path}")
+        figures[key] = float(match.group(1))
+    return figures
+
+
+def main(signoff, bumps_path, supply, map_name):
+    report_path = os.path.join(signoff, "report.json")
+    if not os.path.isfile(report_path):
+        fail(f"{report_path} not found")
+    with open(report_path) as stream:
+        report = json.load(stream)
+    checks = report.get("checks", {})
+    if "ir" not in checks or not checks["ir"].get("items"):
+        fail(f"{report_path} has no ir check with items")
+    items = {item["name"]: item for item in checks["ir"]["items"]}
+    with open(bumps_path, "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+
+    database = [path for path in report.get("inputs", {}) if path.endswith(".odb")]
+    total = [item["text"] for item in checks.get("power", {}).get("items", []) if item["name"] == "total"]
+    print(f"static drop of {report.get('name', 'pyxis_bt')}")
+    print(f"sign-off run {os.path.relpath(signoff)}, verdict {report.get('verdict')}, signoff {report.get('version')}")
+    print(f"database {database[0] if database else 'not recorded'}")
+    print(f"power {total[0] if total else 'not recorded'}")
+    print(f"supply {supply:.2f} V")
+    print()
+
+    print(f"{'rail':<6}{'worst mV':>10}{'worst %':>10}{'mean mV':>10}  {'status':<8}worst place")
+    for rail in RAILS:
+        log = read_log(os.path.join(signoff, "ir", f"{rail}.log"))
+        # the ground rail is analysed at 0 V
+        expected = supply if rail == "VDD" else 0.0
+        if abs(log["supply"] - expected) > 1e-6:
+            fail(f"{rail} was analysed at {log['supply']} V, not {expected} V")
+        item = items.get(f"drop/{rail}")
+        if item is None:
+            fail(f"no drop/{rail} item in {report_path}")
+        place = re.search(r" at (.*)$", item["text"])
+        print(f"{rail:<6}{log['worst'] * 1000:>10.1f}{log['percent']:>10.2f}{log['average'] * 1000:>10.1f}  "
+              f"{item['status']:<8}{place.group(1) if place else ''}")
+    limit = re.search(r"at most ([0-9.]+)", items[f"drop/{RAILS[0]}"]["text"])
+    print(f"limit {limit.group(1) if limit else 'not recorded'} % of the supply per rail")
+    print()
+
+    # the run must have been fed at the points listed, which its notes count
+    notes = " ".join(checks["ir"].get("notes", []))
+    for rail in RAILS:
+        count = re.search(rf"{rail} at the (\d+) points", notes)
+        if not count:
+            fail(f"the ir notes of {report_path} do not say where {rail} was fed")
+        if int(count.group(1)) != len(sources.get(rail, [])):
+            fail(f"the run fed {rail} at {count.group(1)} points, {bumps_path} lists {len(sources.get(rail, []))}")
+
+    print("feed points (bumps on the rail's M7 straps)")
+    print(f"{'rail':<6}{'layer':<7}{'x um':>10}{'y um':>10}")
+    for rail in RAILS:
+        points = sources.get(rail)
+        if not points:
+            fail(f"no feed point for {rail} in {bumps_path}")
+        for layer, x, y in points:
+            print(f"{rail:<6}{layer:<7}{x:>10.3f}{y:>10.3f}")
+    print()
+
+    print(f"map {map_name}: each rail a panel, west to east and south to north, blue for no drop and red for the worst")
+    for note in checks["ir"].get("notes", []) + checks.get("power", {}).get("notes", []):
+        print(f"note: {note}")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 5:
+        sys.exit("usage: ir_report.py SIGNOFF_DIR BUMPS.toml SUPPLY_V MAP.png")
+    main(sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4])
