@@ -349,7 +349,18 @@ Floorplan
 
 The outline is set from the first synthesis at 56% of standard cells and macros over the core, with the core 1.5 times
 as wide as it is high. At the first synthesis the cells took 10,350 um2 and the macros 11,232 um2, which gives a core of
-about 241 x 161 um inside a 2.16 um margin (run p3: 241.0 x 160.65 um, 56.1%). The outline is fixed at RTL freeze.
+about 241 x 161 um inside a 2.16 um margin (run p3: 241.0 x 160.65 um, 56.1%). The outline was fixed at RTL freeze
+from the floorplan of run p11, and the flow sets it explicitly (DIE_AREA and CORE_AREA in flow/config.mk):
+
+=========== ============================================ ==============
+Area        Corners (um)                                 Size (um)
+=========== ============================================ ==============
+die         (0, 0) to (245.579, 165.24)                  40,579.5 um2
+core        (2.16, 2.16) to (243.378, 163.08)            241.218 x 160.92, 38,816.8 um2
+=========== ============================================ ==============
+
+The frozen netlist fills 56.0% of that core at the floorplan. The floorplan check fails when the settings or the
+database differ from these corners.
 
 Data flows west to east. flow/floorplan.tcl finds the macros by master and hierarchy and places them as follows.
 
@@ -374,15 +385,41 @@ Clock trees
 -----------
 
 Both trees are built by the flow's tree builder from the clock pins on the south edge, with clock wires estimated on M5,
-where the trunks run. The builder would give the 14 macros a tree of their own, which clocked them apart from the
-registers that feed them (run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes the macros'
-clock pins off core_clk before the tree is built, and flow/clock.tcl joins each one to the net at the clock pin of its
-wrapper's input clock gate. The address and write data registers behind that gate then launch after the macro's edge. The tree's root nets get the builder's own non-default rule (double spacing).
+where the trunks run, and routed on M4 to M7. flow/clock_tree.tcl gives the builder its settings:
+
+============================ ===================== ==========================================================
+Setting                      Value                 Reason
+============================ ===================== ==========================================================
+register leaves              16 sinks, 25 um       run p11 let leaves span 50 um, and some crossed a track store
+clock gates (macro sinks)    4 gates, 30 um        run p11 grouped gates over up to 168 um, with 142 ps edges
+buffers                      BUFx24 (builder)      the builder's own choice, at every level
+trunk rule                   double spacing        the builder's own non-default rule, on trunk nets only
+============================ ===================== ==========================================================
+
+The builder would give the 14 macros a tree of their own, which clocked them apart from the registers that feed them
+(run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes the macros' clock pins off core_clk
+before the tree is built. flow/clock.tcl joins each one, through a BUFx12f placed beside the pin, to the net at the
+clock pin of its wrapper's input clock gate. The address and write data registers behind that gate then launch after
+the macro's edge. The macro's clock pin lies at the far corner of the macro, and without the buffer it met its leaf
+with up to 105 ps at SS (run p11).
+
+Sign-off holds every clock pin to 60 ps at TT. A few sinks still end on a trunk net, or on a small gated tree that
+spans the core (the sched_clk registers, from the reset synchronisers at the south edge to the report stage),
+where the routed edge runs well over the placement estimate. After the tree, flow/clock.tcl finds the clock pins over
+40 ps at SS in that estimate, groups them by net within 15 um, and gives each group a BUFx6f at its centre. On run
+p11's placement the settings above took the estimate from 67 pins over 50 ps at SS (142 ps worst) to one, and the
+buffers to none.
 
 After the tree, flow/clock.tcl sets clock_tree_built and reads the mode's constraints again, so that the port budgets
 count from the mean clock arrival, and repairs setup and hold at both corners. Hold repair may use the delay cells
-(HB1xp67 to HB4xp67), which the platform otherwise bars with the other weak cells. The fakeram views ask for 50 ps of hold
-at every input at both corners, which sets most of the hold buffers.
+(HB1xp67 to HB4xp67), which the platform otherwise bars with the other weak cells, here and again after global routing
+(flow/global_route.tcl). The fakeram views ask for 50 ps of hold at every input at both corners, which sets most of the
+hold buffers.
+
+Data slews are repaired to 80% of the limit (SLEW_MARGIN 20) at placement and after global routing, because routed
+wires read up to 15% slower than the estimate (368 ps against 320 on long scan links in run p11). After the chains are
+stitched, flow/scan_chains.tcl puts a BUFx2 between each chain's last flop and its scan_out port, since the flow
+buffers its ports before the chains exist.
 
 Power grid
 ----------
