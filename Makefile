@@ -54,8 +54,11 @@ FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_ARGS ?=
 OWN = build/signoff_own
 
+# the committed abstract and timing models are built first, since sign-off holds them to a fresh build, and the
+# other views after it, since the drop report reads sign-off's own analysis
 signoff: eco
 	status=0; \
+	$(MAKE) -j 3 lef lib VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
@@ -64,6 +67,8 @@ signoff-own: four-state check-platform check-platform-selftest check-gds-selftes
 		scan-flush
 	$(MAKE) check-gds GDS=$(FINAL_GDS)
 	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) -j 3 views VIEWS_ODB=$(FINAL_ODB)
+	$(MAKE) check-handoff check-handoff-selftest VIEWS_ODB=$(FINAL_ODB)
 
 check-slvt:
 	mkdir -p $(OWN)

@@ -31,11 +31,17 @@ final: synth
 	$(ORFS) finish
 
 # timing eco on the routed database, as a flow variant of its own
+# it runs again only when the routed database or the script changes
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/eco
 eco: final
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl
+	rm -f $@
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_START=$(FLOW_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $@
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_shift \
