@@ -2,38 +2,123 @@ Integration notes
 =================
 
 Pyxis-BT is placed four times on the chip, once per component carrier. Each copy is a hard block with its own clocks,
-resets and streams. This page collects what the chip must provide and confirm. It grows with the hand-off views.
+resets and streams, fed with power from bumps over it. This page is the reference for the top level: what the block
+occupies, where its pins and feed points are, and what it assumes of the chip.
+
+Outline and placement
+---------------------
+
+The die is 245.579 x 165.24 um (40,579.5 um2), with the core at (2.16, 2.16) to (243.378, 163.08) um. The outline is
+frozen. The abstract (a CLASS BLOCK macro) has its origin at the die's lower left corner. The block's height is 612
+rows of 0.27 um.
+
+The block may be placed in R0, MY, MX or R180, which keep every layer's routing direction and the memories' M4 pins
+horizontal. A turn by 90 degrees is not allowed. The streams enter on the west edge and leave on the east edge in R0,
+so MY suits a copy whose measurement source lies to the east. The feed points below move with the block.
+
+Pins
+----
+
+Every signal pin is a 0.2 um stub on the die edge. Positions are the pin's centre in the block's own coordinates.
+
+=============================== ===== ======= ==================== ===========================================
+Pins                            Edge  Layer   Position (um)        Spacing
+=============================== ===== ======= ==================== ===========================================
+meas_tdata[0] to [63]           west  M4, M6  y 47.196 to 113.744  about 1.05 um, alternating M4 and M6
+meas_tlast, meas_tready,        west  M4, M6  y 114.828 to 118.032 continuing the same order
+meas_tuser, meas_tvalid
+rpt_tdata[0] to [63]            east  M4, M6  y 88.620 to 117.264  about 0.45 um, alternating M4 and M6
+rpt_tlast, rpt_tready,          east  M4, M6  y 117.708 to 118.620 continuing the same order
+rpt_tvalid
+scan_in[0] to [7]               south M5      x 105.276 to 134.460 4.17 um
+core_rst_n, core_clk, scan_en,  south M5      x 138.636 to 155.292 4.17 um, in this order
+sched_clk, sched_rst_n
+scan_out[0] to [7]              south M5      x 159.468 to 188.652 4.17 um
+VDD, VSS                        top   M7      straps over the core 0.544 um wide, each rail every 5.4 um
+=============================== ===== ======= ==================== ===========================================
+
+The abstract (views/pyxis_bt.lef) gives the exact shapes. The chip's stack ends at M7 as well. The block's grid takes
+M6 and M7 over the whole core, and the abstract obstructs M1 to M7 over the whole block, so the chip routes nothing
+over it and reaches the pins from outside the outline.
 
 Supplies and bumps
 ------------------
 
-The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), and VSS. Both are fed from bumps on M7. The power grid
-assumes each rail's bumps 50 um apart in a staggered array over the block, and the static-drop budget of 3% (21 mV) is
-the block's whole share. The chip must confirm the bump array and pitch, and whether part of the 3% goes to the chip's
-own grid, since the drops of the two levels add. The chip's stack ends at M7 as well, and the block's abstract
-obstructs M1 to M7 over its whole area, so the chip's nets are routed around the block. The feed points used for the
-block's own drop analysis are listed in signoff/bumps.toml (make bumps writes it from the floorplan).
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), and VSS. Both are fed from bumps whose landing pads sit
+on the block's M7 straps. Each rail has one bump per 50 x 50 um on a lattice, and the VSS lattice is shifted by 25 um
+in x and y against VDD's. The pads are taken as 20 um squares, each feeding every crossing of its rail's M7 and M6
+straps beneath it. The chip must confirm the bump positions and the pad size.
 
-Ports
------
+====== ===== ============================================ ===================================
+Rail   Bumps Pad centres x (um)                           Pad centres y (um)
+====== ===== ============================================ ===================================
+VDD    20    7.91, 57.91, 107.91, 157.91, 207.91          7.66, 57.66, 107.66, 157.66
+VSS    15    32.91, 82.91, 132.91, 182.91, 232.91         32.66, 82.66, 132.66
+====== ===== ============================================ ===================================
+
+signoff/bumps.toml lists the feed points (make bumps writes it from the floorplan). The static drop limit is 3% of
+0.7 V (21 mV) for each rail, and it is the block's whole share: the drop in the chip's own grid and bumps adds to it,
+so the chip must either hold its own part to nothing or take part of the 3%. The drop figures and the power at which
+they were signed off are in the drop report (see Static drop below).
+
+Clocks
+------
+
+core_clk (1.250 ns) and sched_clk (1.876 ns) are asynchronous and enter on the south edge. Each drives its own tree
+in the block. In mode shift one tester clock drives both ports at 100 MHz, with scan_en high. The block's shift
+timing takes both ports to switch on the same tester edge, so any skew that the chip adds between them comes off the
+hold slack of the paths between the two clocks.
+
+The insertion delay of each tree, from the clock port to the registers, is given under Clock insertion delay below,
+from the sign-off of the final database. The timing models carry each tree's minimum and maximum delay as well.
+
+Port budgets
+------------
 
 =============================== ============================================================================
 Assumption                      Value the block was closed against
 =============================== ============================================================================
-meas_ stream                    core_clk, 560 ps of the 1,250 ps period outside the block, west edge
-rpt_ stream                     sched_clk, 750 ps of the 1,876 ps period outside the block, east edge
+meas_* stream                   core_clk, 560 ps of the 1,250 ps period outside the block, west edge
+rpt_* stream                    sched_clk, 750 ps of the 1,876 ps period outside the block, east edge
+every port in shift             4 ns of the 10 ns period outside the block
 Drivers and loads               every port driven by BUFx4_ASAP7_75t_R and loaded with 5 fF
-Clocks                          core_clk and sched_clk asynchronous, both running during every reset
-Resets                          core_rst_n and sched_rst_n asynchronous, minimum lengths in the interface
-                                description. Power-up asserts both together.
-Scan                            eight chains, scan_en and both clocks from one tester clock at 100 MHz
 =============================== ============================================================================
 
-rpt_tready reaches the block's output register enable without a register, so the sink's ready must arrive within its
-750 ps budget.
+The budgets count from the clock port. rpt_tready reaches the block's output register enable and the FIFO read
+without a register, so the sink's ready must arrive within its 750 ps budget.
 
-After a report reset, and at power-up, the first word on the report stream is a closing word (rpt_tdata zero with
-rpt_tlast). The sink must accept it and may discard it.
+Resets
+------
+
+core_rst_n and sched_rst_n are asynchronous and active low. Each is synchronised for assertion and release inside the
+block, and both clocks must run during a reset. Power-up asserts both together.
+
+============================== ================================ =====================================================
+Reset                          Minimum length                   Effect
+============================== ================================ =====================================================
+core_rst_n alone               4 core_clk cycles (5.0 ns)       Engine, combiner and ingest are reset, and the stores
+                                                                return to their defaults. The report FIFO keeps its
+                                                                words and goes on draining.
+sched_rst_n alone              6 sched_clk cycles (11.3 ns)     The report FIFO and its write side are cleared. Output
+                                                                resumes with the next sweep, after a closing word.
+both together                  8 sched_clk cycles of overlap    Everything above, and the ingest's record of an open
+                               (15 ns)                          packet is cleared.
+============================== ================================ =====================================================
+
+meas_tready and rpt_tvalid fall as soon as their domain's reset is caught, so no transfer completes while the logic
+behind a port is in reset. After a report reset, and at power-up, the first word on the report stream is a closing
+word (rpt_tdata zero with rpt_tlast), which the sink must accept and may discard. The interface description gives each
+reset's behaviour in full.
+
+Scan
+----
+
+The block has eight scan chains from scan_in[i] to scan_out[i], all on the south edge: two of 1,689 flops and six of
+1,688, 13,506 in all. Every scan flop shifts on the rising edge and inverts the shifted bit, so a chain of odd length
+returns its input inverted. Chain 7 ends with the 89 sched_clk flops behind one lockup latch, transparent while
+core_clk is low, and no other chain passes between the clocks. scan_en selects shift when high and must be held low in
+functional operation. In shift it is timed like every other port, with 4 ns of the 10 ns period outside the block.
+Each scan_out is driven by a buffer beside its pin. Both resets must be held inactive while shifting.
 
 Hand-off views
 --------------

@@ -223,9 +223,9 @@ Collisions and order
 ============================================================ ==========================================================
 Case                                                         Outcome
 ============================================================ ==========================================================
-Engine read and ingest write of the same measurement buffer   The engine's read goes first. The ingest write waits one
+Engine read and ingest write of the same measurement buffer  The engine's read goes first. The ingest write waits one
 macro in one cycle                                           cycle. This happens only after a stall.
-Ingest write to a group that the engine has not yet read      The write waits until the engine has read that group of
+Ingest write to a group that the engine has not yet read     The write waits until the engine has read that group of
                                                              the older sweep in the bank.
 Last beat of a sweep into a bank whose earlier sweep is      The beat waits until the engine has finished that sweep,
 still being read                                             so every sweep is processed whole and in order.
@@ -233,12 +233,12 @@ Track store read and write                                   Reads and writes fa
                                                              64-slot group, so they never meet.
 Configuration packet and measurements in flight              The packet waits until every earlier sweep is written
                                                              back, then applies before any later sweep.
-Two writes of the same configuration item                   The later packet's value stands.
+Two writes of the same configuration item                    The later packet's value stands.
 Report FIFO full                                             Cannot be reached by report words. A group starts only
                                                              with room for all its words, counting a pending
                                                              closing word. The closing word itself waits for a free
                                                              entry.
 Report FIFO empty                                            rpt_tvalid is low.
-Core reset and report reset at any relative time              Each follows its own row of the reset table. Neither
+Core reset and report reset at any relative time             Each follows its own row of the reset table. Neither
                                                              loses or repeats a word that has already been written.
 ============================================================ ==========================================================

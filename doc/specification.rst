@@ -18,8 +18,8 @@ Units
 Instance         Module            Job                                                                     Memories
 ================ ================= ======================================================================= ===========
 u_ingest         pyx_ingest        skid buffer, packet parsing, bank state, configuration decode
-u_meas_buffers   pyx_meas_buffers  ping-pong measurement store, engine reads ahead of ingest writes         8 x 256x64
-u_combiner       pyx_combiner      weight, sum and difference, ratio, slope and offset to an angle          4 x 256x64
+u_meas_buffers   pyx_meas_buffers  ping-pong measurement store, engine reads ahead of ingest writes        8 x 256x64
+u_combiner       pyx_combiner      weight, sum and difference, ratio, slope and offset to an angle         4 x 256x64
 u_engine         pyx_engine        slot sequencer, Kalman loop, track stores, report words, store init     2 x 256x128
 u_report         pyx_report        64 x 64-bit asynchronous FIFO in flip-flops, report output stage
 ================ ================= ======================================================================= ===========
@@ -219,27 +219,27 @@ Unit interfaces
 
 The units meet at these signals, all on core_clk unless stated.
 
-================================ ================ ========================================================================
-Signal                           From, to         Meaning
-================================ ================ ========================================================================
-core_reset, core_reset_early     top, all core    core reset, and the same one cycle earlier (drives meas_tready)
-sched_reset, sched_reset_early   top, u_report    report reset on sched_clk, and one cycle earlier (drives rpt_tvalid)
-write_side_reset                 u_report, ingest report reset synchronised to core_clk (write side, full reset record)
-init_active, init_address        u_engine         store initialisation after a core reset
-bank_busy[2], bank_users[2]      u_ingest, engine closed sweeps and their user counts (1 .. 256)
-read_bank                        u_ingest, engine bank that the engine reads next
-group_released, sweep_released   u_engine, ingest engine finished reading a group, or the whole sweep, of read_bank
-engine_idle                      u_engine, ingest no busy bank, no slot in flight, every track write done
+================================ ================= ========================================================================
+Signal                           From, to          Meaning
+================================ ================= ========================================================================
+core_reset, core_reset_early     top, all core     core reset, and the same one cycle earlier (drives meas_tready)
+sched_reset, sched_reset_early   top, u_report     report reset on sched_clk, and one cycle earlier (drives rpt_tvalid)
+write_side_reset                 u_report, ingest  report reset synchronised to core_clk (write side, full reset record)
+init_active, init_address        u_engine          store initialisation after a core reset
+bank_busy[2], bank_users[2]      u_ingest, engine  closed sweeps and their user counts (1 .. 256)
+read_bank                        u_ingest, engine  bank that the engine reads next
+group_released, sweep_released   u_engine, ingest  engine finished reading a group, or the whole sweep, of read_bank
+engine_idle                      u_engine, ingest  no busy bank, no slot in flight, every track write done
 slot_valid, slot_pair,           u_engine, buffers slot issued this cycle (registered), with its pair, bank and user
 slot_bank, slot_user             and combiner
 buffer write request, grant      u_ingest, buffers write of one beat, granted unless the engine reads the same macro
-calibration write                u_ingest, comb.  one calibration word to store (pair, user), only while engine_idle
-noise strobe, noise terms        u_ingest, engine all noise terms at once, at the end of a valid noise packet
-angle_valid, angle               u_combiner, eng. z of the slot issued 18 cycles earlier
-report_valid, report_word,       u_engine, report one report word from S15
+calibration write                u_ingest, comb.   one calibration word to store (pair, user), only while engine_idle
+noise strobe, noise terms        u_ingest, engine  all noise terms at once, at the end of a valid noise packet
+angle_valid, angle               u_combiner, eng.  z of the slot issued 18 cycles earlier
+report_valid, report_word,       u_engine, report  one report word from S15
 report_last
-fifo_free, close_pending         u_report, engine free FIFO entries as the write side sees them, and a closing word waits
-================================ ================ ========================================================================
+fifo_free, close_pending         u_report, engine  free FIFO entries as the write side sees them, and a closing word waits
+================================ ================= ========================================================================
 
 The engine starts a group only if fifo_free minus the words promised to started groups and not yet written, minus
 close_pending, is at least twice the group's valid users.
@@ -333,8 +333,8 @@ Timing budgets
 ======================================== ========================================================================
 Path                                     Budget
 ======================================== ========================================================================
-meas_ inputs and outputs                 560 ps outside of 1,250, so a register on the port
-rpt_ inputs and outputs                  750 ps outside of 1,876. rpt_tready has 1,071 ps inside, less 55 ps
+``meas_`` inputs and outputs             560 ps outside of 1,250, so a register on the port
+``rpt_`` inputs and outputs              750 ps outside of 1,876. rpt_tready has 1,071 ps inside, less 55 ps
                                          uncertainty, to the output stage's load enable and the FIFO read pointer
 macro read                               240 ps derated clock to output, then the wrapper's read register
 engine loop                              16 registers: about 11 stages of logic and two two-stage products in series
@@ -375,8 +375,8 @@ Macros                         Placement
 ============================== =====================================================================================
 
 Macros take R0 or MY only, so their M4 pins stay horizontal. Every channel is at least 15 um wide, so its rows get taps
-and room for hold buffers. The measurement pins (meas_) stand on the west edge between the macro rows, alternating
-between M4 and M6, and the report pins (rpt_) likewise on the east edge. Clocks, resets and scan pins stand on M5 in the
+and room for hold buffers. The measurement pins (``meas_``) stand on the west edge between the macro rows, alternating
+between M4 and M6, and the report pins (``rpt_``) likewise on the east edge. Clocks, resets and scan pins stand on M5 in the
 gap between the calibration and track stores on the south edge. The placer puts u_ingest by the west pins, the
 combiner between the two macro rows, the engine east of it beside the track stores and the report FIFO by the east
 pins (runs/p3_placed.png).

@@ -25,6 +25,8 @@ p10   91466ea, make          global route 0 [6]_    0         n/a       -116  0 
 p11   d3eb341, make          clock tree   0         0         n/a       +10   n/a      n/a   79,514    n/a      n/a
 p11   d3eb341, make          global route 0 [7]_    0         n/a       -20   0        n/a   79,514    n/a      n/a
 p11   d3eb341, make          final [8]_   +23       0         n/a       -131  0        0     79,514    84,232   12,760
+p12   62dc3bc, make signoff  clock tree   0 [9]_    0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+p12   62dc3bc, make signoff  global route 0 [10]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -49,6 +51,12 @@ instance count were not taken, and its area is the placer's design area less the
    worst of every mode and corner (-131 ps in shift at SS; -26 ps in func at FF). DRC counts violations beyond the
    stock markers. Placed insts is sign-off's placed cells.
 
+.. [9] After repair (+0.17 ps). Before it, -132 ps over 99 endpoints in the engine loop; hold -130 ps over 2,578
+   endpoints, the read pointer synchroniser first, repaired with 2,555 delay cells and buffers.
+
+.. [10] After repair (+0.007 ps). Before it, -57 ps over 198 endpoints with global-route parasitics; hold -59 ps over
+   765 endpoints, FIFO SI pins first, repaired to +10 ps with 663 cells, where p11 stopped at -20 ps.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12.

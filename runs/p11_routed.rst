@@ -114,7 +114,7 @@ Try   ECO session                                                      Detailed 
 1     extraction in the session, full global_route, then incremental   941,475 violations at 30% of iteration 0
 2     extraction in the session, incremental global routing only       941,475 violations at 30% of iteration 0
 3     as 2, with the unchanged nets' guides put back afterwards        941,475 violations at 30% of iteration 0
-4     as 3, with the final report's SPEF read instead of extracting   stopped at 20% of iteration 0 on DRT-1231
+4     as 3, with the final report's SPEF read instead of extracting    stopped at 20% of iteration 0 on DRT-1231
 5     as 4, with the wires of every net of a cell within 2 um of a     stopped at the same pin
       changed cell removed too (9,051 nets)
 ===== ================================================================ =============================================
