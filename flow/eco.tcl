@@ -89,6 +89,35 @@ foreach port [get_ports -filter "direction==output"] {
 }
 puts "eco: $port_buffers output port buffers"
 
+# input ports without a buffer
+# the chains' first flops were joined to scan_in after the flow had buffered its ports
+set input_buffers 0
+foreach port [get_ports -filter "direction==input"] {
+  if {[get_full_name $port] in {core_clk sched_clk}} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads {}
+  set buffered 1
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+  }
+  if {$buffered || [llength $loads] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_input_$input_buffers -net_name eco_input_net_$input_buffers
+  incr input_buffers
+}
+puts "eco: $input_buffers input port buffers"
+
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
 # sign-off's derated slews read a little higher than the flow's
@@ -171,6 +200,71 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, [dict size $changed] nets routed again"
+
+# wire ends on tile edges
+# the router's first pass works in tiles of seven gcells from the grid's origin, and takes each end of a routed
+# wire inside a tile that lies on a pin of its net as that pin's connection. The last route split its wires at
+# those edges, so a pin across an edge with its access point in the next tile stops the router with DRT-1231.
+# These nets lose their wires too and are routed again from their guides
+set grid [$block getGCellGrid]
+lassign [$grid getGridPatternX 0] origin_x count_x step_x
+lassign [$grid getGridPatternY 0] origin_y count_y step_y
+set tile_x [expr {7 * $step_x}]
+set tile_y [expr {7 * $step_y}]
+set edge_nets [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] inst_x inst_y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set edges_x {}
+    set first [expr {$origin_x + ([$box xMin] - $origin_x + $tile_x - 1) / $tile_x * $tile_x}]
+    for {set x $first} {$x <= [$box xMax]} {incr x $tile_x} {
+      lappend edges_x $x
+    }
+    set edges_y {}
+    set first [expr {$origin_y + ([$box yMin] - $origin_y + $tile_y - 1) / $tile_y * $tile_y}]
+    for {set y $first} {$y <= [$box yMax]} {incr y $tile_y} {
+      lappend edges_y $y
+    }
+    if {$edges_x eq "" && $edges_y eq ""} {
+      continue
+    }
+    set access_x {}
+    set access_y {}
+    foreach access_point [$iterm getPrefAccessPoints] {
+      lassign [$access_point getPoint] x y
+      lappend access_x [expr {$inst_x + $x}]
+      lappend access_y [expr {$inst_y + $y}]
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      if {($x in $edges_x && $x ni $access_x) || ($y in $edges_y && $y ni $access_y)} {
+        dict set edge_nets [$net getName] $net
+        puts "eco: wire end on a tile edge at $x $y, [$inst getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+  }
+}
+dict for {name net} $edge_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $edge_nets] nets with a wire end on a tile edge routed again"
 global_route -end_incremental
 
 # routing
@@ -178,7 +272,18 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_ite
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-report_worst_slack -max
-report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# routed timing
+# extraction drops the router's patches, so it follows the write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(RESULTS_DIR)/6_1_fill.spef
+write_spef $routed_spef
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
