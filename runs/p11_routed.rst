@@ -127,5 +127,6 @@ Sign-off's layout notes say that extract_parasitics drops the detailed router's 
 tries, and flow/eco.tcl now reads the final report's SPEF. It no longer puts the guides back, which changed nothing
 in try 3, so the committed script is try 4 without that step and has not been run as it stands. The pin that then has no access point belongs to an
 unchanged FIFO flop, and removing its neighbours' wires did not give it one, so the cause lies in the cells placed
-next to it rather than in routing. Finding it is the next step. No sign-off ran on an ECO result, and the misses of
+next to it rather than in routing. The later search found no placement change there at all, but a wire end on the
+router's tile edge (runs/p12_closure.rst, ECO stage). No sign-off ran on an ECO result, and the misses of
 slack, clocks and electrical above stand in signoff/pending with the figures of the database before the ECO.

@@ -58,9 +58,11 @@ fault cases. That is what .ci/run calls.
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow to global placement, in build/flow |
 | `make final` | the whole flow to 6_final.odb and 6_final.gds: scan chains, clock trees, routing, fill |
-| `make -f flow/flow.mk eco` | the timing ECO on the routed database, as the flow variant eco |
-| `make signoff` | `signoff run signoff/pyxis_bt.toml` in full, then the project's own checks on the final layout |
-| `make views` | hand-off views in build/views: netlist, SDC per mode, SPEF and Liberty per corner, LEF abstract |
+| `make eco` | the timing ECO on the routed database, as the flow variant eco (rerun only when its inputs change) |
+| `make signoff` | the ECO stage, the committed views built again, `signoff run signoff/pyxis_bt.toml` in full, then the project's own checks and the hand-off views and check |
+| `make views` | hand-off views in build/views: GDS, netlist, SDC per mode, SPEF per corner, LEF abstract, Liberty for func and shift at SS, TT and FF, and the drop report |
+| `make views-refresh` | copies the abstract and the six timing models into views/, where sign-off holds them to a fresh build |
+| `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on two bad copies |
 | `make ci-place` | the CI checks on the placed database and the floorplan check |
 | `make bench` | every bench run in Verilator, with a summary |
 | `make count-cells` | cells by unit at synthesis |
@@ -68,10 +70,12 @@ fault cases. That is what .ci/run calls.
 | `make bumps` | signoff/bumps.toml, the bump feed points on M7 for the drop analysis |
 
 The own checks of `make signoff` are the scan flush through every chain of the final netlist (tests/scan_flush), the
-four-state reset check, the SLVT share against 25% of instances, the floorplan check (utilisation, keep-outs, pin
-sides, macro orientation, chains, routing layers) on the final database, the removal-only platform check, and the
-check that the GDS holds no shape on M8, M9, V7, V8 or V9, each with its self-test. The constraints set no slew limit
-on clock paths, so no clock-pin slew check of the project's own is run; signoff judges clock slew.
+four-state reset check, the SLVT share against 25% of instances, the floorplan check (frozen outline, utilisation,
+keep-outs, pin sides, macro orientation, chains, routing layers) on the final database, the removal-only platform
+check, the check that the GDS holds no shape on M8, M9, V7, V8 or V9, and the hand-off check (pins by edge and layer,
+pins against ports, and each port's arcs in the timing models within 2 ps of the block's own timing), each with its
+self-test. The constraints set no slew limit on clock paths, so no clock-pin slew check of the project's own is run,
+and signoff judges clock slew.
 
 ## Documents
 
