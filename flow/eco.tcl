@@ -202,10 +202,11 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, [dict size $changed] nets routed again"
 
 # wire ends on tile edges
-# the router's first pass works in tiles of seven gcells from the grid's origin, and takes each end of a routed
-# wire inside a tile that lies on a pin of its net as that pin's connection. The last route split its wires at
-# those edges, so a pin across an edge with its access point in the next tile stops the router with DRT-1231.
-# These nets lose their wires too and are routed again from their guides
+# the router works in tiles of seven gcells, from the grid's origin in its first pass and shifted by two and by
+# five gcells in the next two, and takes each end of a routed wire inside a tile that lies on a pin of its net as
+# that pin's connection. The last route split its wires at those edges, so a pin across an edge with its access
+# point in the next tile stops the router with DRT-1231 (in the first pass on p11, in the third on p12). These
+# nets lose their wires too and are routed again from their guides
 set grid [$block getGCellGrid]
 lassign [$grid getGridPatternX 0] origin_x count_x step_x
 lassign [$grid getGridPatternY 0] origin_y count_y step_y
@@ -221,14 +222,18 @@ foreach inst [$block getInsts] {
     }
     set box [$iterm getBBox]
     set edges_x {}
-    set first [expr {$origin_x + ([$box xMin] - $origin_x + $tile_x - 1) / $tile_x * $tile_x}]
-    for {set x $first} {$x <= [$box xMax]} {incr x $tile_x} {
-      lappend edges_x $x
-    }
     set edges_y {}
-    set first [expr {$origin_y + ([$box yMin] - $origin_y + $tile_y - 1) / $tile_y * $tile_y}]
-    for {set y $first} {$y <= [$box yMax]} {incr y $tile_y} {
-      lappend edges_y $y
+    foreach shift {0 2 5} {
+      set start_x [expr {$origin_x - $shift * $step_x}]
+      set first [expr {$start_x + ([$box xMin] - $start_x + $tile_x - 1) / $tile_x * $tile_x}]
+      for {set x $first} {$x <= [$box xMax]} {incr x $tile_x} {
+        lappend edges_x $x
+      }
+      set start_y [expr {$origin_y - $shift * $step_y}]
+      set first [expr {$start_y + ([$box yMin] - $start_y + $tile_y - 1) / $tile_y * $tile_y}]
+      for {set y $first} {$y <= [$box yMax]} {incr y $tile_y} {
+        lappend edges_y $y
+      }
     }
     if {$edges_x eq "" && $edges_y eq ""} {
       continue
