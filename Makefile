@@ -48,9 +48,12 @@ picture:
 
 # whole sign-off
 # every check runs even after one fails, and the target fails if any did
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_GDS = $(ECO_RESULTS)/6_final.gds
-FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+# the checks read the ECO stage's database unless FINAL_RESULTS names another. Overriding ECO_RESULTS instead
+# would point the ECO stage's own rule, which removes its target first, at that database
+FINAL_RESULTS ?= $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SIGNOFF_ARGS ?=
 OWN = build/signoff_own
 

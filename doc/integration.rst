@@ -69,8 +69,18 @@ in the block. In mode shift one tester clock drives both ports at 100 MHz, with 
 timing takes both ports to switch on the same tester edge, so any skew that the chip adds between them comes off the
 hold slack of the paths between the two clocks.
 
-The insertion delay of each tree, from the clock port to the registers, is given under Clock insertion delay below,
-from the sign-off of the final database. The timing models carry each tree's minimum and maximum delay as well.
+The insertion delay of each tree, from the clock port to the register at the mean arrival, was measured by the
+sign-off of run p12's final database (before the ECO stage):
+
+=========== ========= ========= =========
+Clock       SS        TT        FF
+=========== ========= ========= =========
+core_clk    365 ps    278 ps    230 ps
+sched_clk   239 ps    180 ps    148 ps
+=========== ========= ========= =========
+
+The port registers of each clock lie within 28 ps of that mean at every corner, and the clock skew over all
+registers is 128.5 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
 
 Port budgets
 ------------
@@ -151,8 +161,8 @@ The abstract and the six timing models are also kept in views/, so that the top 
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
 the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The copies in views/
-are those of run p11's final database before the ECO stage, so they must be refreshed from the ECO stage's database
-before sign-off.
+are those of run p12's final database before the ECO stage, and must be refreshed from the ECO stage's database
+once it routes.
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts

@@ -113,15 +113,16 @@ The routed netlist is run by make signoff.
 Open
 ----
 
-* Gate-level simulation, equiv, rtl and structure passed on the routed final netlist of run p11 (the whole
-  ``signoff run`` of runs/p11_routed.rst), not yet on a netlist after the ECO stage, whose routing has not finished.
-  rtl rests on random runs for the compare points that the proof leaves open.
+* Gate-level simulation, equiv, rtl and structure passed on the routed final netlists of runs p11 and p12 (the whole
+  ``signoff run`` of runs/p11_routed.rst and runs/p12_closure.rst), not yet on a netlist after the ECO stage, whose
+  routing has not got through. rtl rests on random runs for the compare points that the proof leaves open (840 of
+  42,192 on p12).
 * The RTL's own assertions assume that the reset has acted. From a random start some of them can fire before the first
   reset, so they hold in RTL runs from a zero start only. Gate-level runs carry no assertions.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 07f1217. The whole sign-off of run p11 asked for no RTL change, and the function checks
-of that run (bench, coverage, mutants, gatesim, equiv, rtl, crossings) passed on the frozen RTL and its routed
-netlist. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 07f1217. The whole sign-offs of runs p11 and p12 asked for no RTL change, and the function
+checks of both (bench, coverage, mutants, gatesim, equiv, rtl, crossings) passed on the frozen RTL and its routed
+netlists. After freeze an RTL change needs a reason from a report, a review or a failing test.

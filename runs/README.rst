@@ -27,6 +27,7 @@ p11   d3eb341, make          global route 0 [7]_    0         n/a       -20   0 
 p11   d3eb341, make          final [8]_   +23       0         n/a       -131  0        0     79,514    84,232   12,760
 p12   62dc3bc, make signoff  clock tree   0 [9]_    0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 p12   62dc3bc, make signoff  global route 0 [10]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
+p12   62dc3bc, make signoff  final [11]_  +22       0         n/a       -21   0        0     79,514    83,979   12,752
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -56,6 +57,9 @@ instance count were not taken, and its area is the placer's design area less the
 
 .. [10] After repair (+0.007 ps). Before it, -57 ps over 198 endpoints with global-route parasitics; hold -59 ps over
    765 endpoints, FIFO SI pins first, repaired to +10 ps with 663 cells, where p11 stopped at -20 ps.
+
+.. [11] Sign-off's own figures on the routed final database before the ECO stage, as for p11. The hold miss is one
+   path from scan_in[3], in both modes and every corner (-21 ps at SS).
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 

@@ -145,3 +145,65 @@ On p11's database the stage then routed clean: 2,489, 1,059, 986, 16 and 0 viola
 at 4 threads. The metal spacing markers on M1 and M2 (317 and about 600) stood through three iterations and cleared in
 the fourth. Its routed and extracted timing left one hold miss of 5.4 ps behind one of its own clock buffers, whose
 new net it had timed without wire parasitics during repair, and five memory clock pins between 52 and 74 ps.
+
+The ECO stage was then run on p12's routed database at 8 threads. Its session found 25 clock pins over 50 ps at SS
+and put in 5 clock buffers, 1 input port buffer (scan_in[3]), 2 slew buffers and 8 hold cells (16 cells, 31 nets),
+and removed the wires of 31 more nets that ended on a first-pass tile edge. Its route went from 1,509 violations after
+the first pass to 970 after the second, and stopped in the third::
+
+    [ERROR DRT-1231] Pin u_combiner.g_calibration\[0\].u_calibration.macro_write_data\[25\]$_DFF_P_/SE does not have access point
+
+The passes after the first shift the router's tiles by two and by five gcells, and the scan covered the first pass's
+edges only. flow/eco.tcl now scans the edges of all three. A second try with that scan was started at the end of the
+session and had not finished when this record was written, so no ECO result of p12 exists and the sign-off below is
+that of p12's final database before the ECO stage.
+
+Sign-off
+--------
+
+``signoff run signoff/pyxis_bt.toml --record`` ran in full on p12's final database before the ECO stage
+(``-D final=`` and ``-D results=`` on the release checkout's base results), with the abstract and timing models in
+views/ built from the same database. The verdict is SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical
+are open on the three items of signoff/pending. ir now passes.
+
+========================= ============= ============= =============
+Slack (ps), worst         SS            TT            FF
+========================= ============= ============= =============
+setup, func               +22.5         +356.5        +460.3
+hold, func                -21.2         -14.3         -12.3
+setup, shift              +4,403.9      +4,530.3      +4,602.1
+hold, shift               -21.2         -14.3         -12.3
+========================= ============= ============= =============
+
+Setup TNS is 0 in every mode and corner. Every hold miss is the single path from scan_in[3] to
+u_engine.u_loop.context_s12[96] SI (a second endpoint at FF), where p11 missed by up to 131 ps on 8 to 32 endpoints.
+
+============================ =================================== ===================================
+Figure                       p11                                 p12
+============================ =================================== ===================================
+clock-pin slew at TT         145 ps on 34 pins                   75.3 ps on 15 pins (limit 60)
+core_clk latency at SS       373 ps                              365 ps
+clock skew                   135 ps                              128.5 ps
+port register skew           51 ps                               28 ps (limit 62.5)
+data slew at SS              368 ps on 11 pins                   none over 320 ps
+unbuffered ports             scan_out[0] to [4]                  scan_in[3]
+power on the workload        94.8 mW (memories 70.0)             62.6 mW (memories 38.1)
+static drop VDD, VSS         3.37%, 4.41%                        0.78% (5.47 mV), 0.79% (5.54 mV)
+DRC beyond stock markers     0 (64,613 markers)                  0 (65,137 markers)
+router violations            0                                   0
+wire, vias                   541,407 um, 869,038                 541,207 um, 868,855
+placed cells                 84,232                              83,979
+utilisation final            62.2%                               62.2%
+hold cells (tree, routing)   2,115 and 116                       2,555 and 663
+============================ =================================== ===================================
+
+Clock arrival at the mean register, from sign-off: core_clk 365, 278 and 230 ps and sched_clk 239, 180 and 148 ps at
+SS, TT and FF. The hold cells did not fall: the tree stage now also meets the crossings' shift-mode hold, and the
+repair after global routing now reaches its margin on the FIFO's SI pins instead of stopping short. The skew between
+gated and ungated registers was not reduced further.
+
+.. image:: p12_ir_drop.png
+
+Static drop of VDD (left) and VSS (right) on p12 from sign-off's pin voltages (scripts/ir_map.py), blue for none and
+red for 5.5 mV. The worst points are a memory's pins on VDD (buffer 7) and the clock buffer beside buffer 3's clock
+pin on VSS.

@@ -6,37 +6,46 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p11](runs/p11_routed.png)
+![Routed block, run p12](runs/p12_layout.png)
 
-Routed block (run p11, M2 to M7 drawn from its GDS): measurement buffers along the north edge, calibration stores
-south-west, track stores south-east, the power mesh of M5 to M7 over everything.
+Routed block of run p12 (scripts/layout_picture.py on its final database): measurement buffers along the north edge,
+calibration stores south-west, track stores south-east, standard-cell density in blue, the clock trees in red and
+orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
-The block is not signed off. The flow runs from RTL to GDS (`make final`) and detailed routing ends clean. The whole
-`signoff run` on the routed database of run p11 ends SIGNOFF OPEN: every check passes but slack (hold), clocks
-(clock-pin slew), electrical (slew, unbuffered scan_out ports) and ir (static drop), which stand in signoff/pending with
-their figures. The timing ECO stage that repairs the first three has not yet routed its changes incrementally.
+**The block is not signed off.** Run p12, `make signoff` in a clean checkout of commit 62dc3bc, routed the block clean
+to GDS. Its ECO stage stopped in detailed routing, so `signoff run --record` ran in full on p12's final database before
+the ECO stage, and ends SIGNOFF OPEN: 26 checks pass, and three small misses stand in signoff/pending (one hold path
+from scan_in[3], 15 clock pins over the clock-slew limit, scan_in[3] unbuffered). Static drop, data slew and the
+other port buffers, open in run p11, now pass. No release has been made.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below).
 
 ## Targets and results
 
-| Target | Goal | Result | Source |
-| --- | --- | --- | --- |
-| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | `signoff run`, run p11 |
-| core_clk | 800 MHz at SS | met, +23.0 ps (func, SS, extracted) | `signoff run`, run p11 |
-| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | `signoff run`, run p11 |
-| Hold | met in every mode and corner | func: +22.5 ps SS, +0.2 ps TT, -25.9 ps FF (24 FIFO SI pins); shift: -131.1 ps SS, -108.7 ps TT, -97.8 ps FF (read pointer synchroniser); open, for the ECO stage | `signoff run`, run p11 |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,514 (signoff size: 79,500) | run p11 |
-| Placed instances | about 50,000 planned | 84,232 placed cells in the final database | `signoff run`, run p11 |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.2% in the final database | runs p11 |
-| Outline | about 1.5:1 | die 245.579 x 165.24 um, core 241.218 x 160.92 um (1.50:1) | run p11 |
-| SLVT share | at most 25% of instances | 1.16% | `make signoff-own`, run p11 |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; flush passes on the final netlist | run p11 |
-| Static IR drop | 3% per rail | VDD 3.37% (23.6 mV), VSS 4.41% (30.9 mV) at 94.8 mW; open | `signoff run`, run p11 |
-| Power | none set | 94.8 mW on the workload, 70.0 mW of it in the memories | `signoff run`, run p11 |
-| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers | `signoff run`, run p11 |
-| Function sign-off | lock, design, bench, coverage, mutants | pass; lines and branches 100% with two proved exclusions, mutants 29 of 30 and 19 of 20 | `signoff run`, run p11 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical and ir in signoff/pending | `signoff run --record`, run p11 |
+All figures are from `signoff run --record` on run p12's final database before the ECO stage, unless a row says
+otherwise (runs/p12_closure.rst, runs/signoff.csv).
+
+| Target | Goal | Result |
+| --- | --- | --- |
+| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
+| core_clk | 800 MHz at SS | met, +22.5 ps (func, SS, extracted); TT +356.5 ps, FF +460.3 ps |
+| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
+| Scan shift | 100 MHz | met, +4,403.9 ps (shift, SS) |
+| Hold | met in every mode and corner | one path from scan_in[3] misses: -21.2 ps SS, -14.3 ps TT, -12.3 ps FF, in both modes; open |
+| Clock-pin slew | 60 ps at TT | 75.3 ps on 15 pins of one leaf in the engine loop; open |
+| Data slew and ports | 320 ps; a buffer on every port | slew met; scan_in[3] unbuffered; open |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 28.3 ps, 12.3 ps |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) |
+| Placed instances | about 50,000 planned | 83,979 placed cells |
+| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.2% in the final database |
+| SLVT share | at most 25% of instances | 0.94% (789 of 83,979 instances, make signoff-own) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all |
+| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.79% (5.54 mV) at 62.6 mW |
+| Power | none set | 62.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
+| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical in signoff/pending |
 
 ## Build and test
 
@@ -79,38 +88,39 @@ and signoff judges clock slew.
 
 ## Documents
 
-The specification is doc/specification.rst, the ports and formats doc/interface.rst, the design review's cases
-doc/design_review.rst, verification doc/verification.rst, the reference model doc/model.rst and the size
-doc/size.rst. runs/ holds the run table and records.
+The specification is doc/specification.rst, the ports and formats doc/interface.rst, the integration notes for the
+top level doc/integration.rst, the design review's cases doc/design_review.rst, verification doc/verification.rst,
+the reference model doc/model.rst and the size doc/size.rst. runs/ holds the run table and records. views/ holds the
+abstract and the six timing models (generated by make views, copied by make views-refresh).
 
 ## RTL freeze
 
-The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-off of run p11 asked for no RTL
-change: its misses are hold, clock and data slew and static drop, which the flow and the ECO stage answer. After freeze
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11 and p12 asked
+for no RTL change: their misses are hold, clock and data slew, port buffers and static drop, which the flow and the
+ECO stage answer. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
-(38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan and 62.2% in the final
-database. The flow still derives it from CORE_UTILIZATION = 56 and CORE_ASPECT_RATIO = 0.667, which give it for the
-frozen netlist.
+(38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. The flow sets it as DIE_AREA
+and CORE_AREA, and the floorplan check holds the settings and the database to it.
 
 ## Open
 
-* Hold in both modes, clock-pin slew (145 ps at TT against 60 on 34 pins), data slew on 11 FIFO pins and buffers on
-  scan_out[0] to scan_out[4] miss in run p11's final database. The ECO stage (flow/eco.tcl) repairs all of them in its
-  own timing, but its detailed route has not yet got through: with extraction in the session it saw 941,475
-  violations, and with the final report's SPEF it stops on a pin without an access point (DRT-1231) beside the new
-  cells (runs/p11_routed.rst). No sign-off has run on an ECO result.
-* Static IR drop is 3.37% on VDD and 4.41% on VSS against 3%, at 94.8 mW where the plan estimated about 60 mW. The
-  drop grows with the distance from the bumps and peaks at the core's west and east edges. Denser bumps or wider
-  M6 and M7 straps need a new grid and a new run.
-* The clock tree puts the 156 clock gates and the ungated registers on separate trees. In run p11 the port registers
-  sat within 51 ps of the mean arrival (limit 62.5 ps at core_clk), and the clock skew was 135 ps.
+* The ECO stage does not route through yet. On p12 it stopped in the router's third pass on a pin whose net's old
+  wire ends on a tile edge (DRT-1231). flow/eco.tcl now looks for such ends on the edges of the first three passes,
+  which has not been tried through to the end. No sign-off has run on an ECO result, and the three misses below are
+  what it would repair.
+* One hold path (scan_in[3] to u_engine.u_loop.context_s12[96] SI, -21.2 ps at SS) and the unbuffered scan_in[3]:
+  flow/scan_chains.tcl buffers every scan_out but joins each scan_in straight to its chain's first flop.
+* 15 clock pins on one leaf of the engine loop's stage 13 beside track store 0 read 75.3 ps at TT against 60.
+* The hold cells rose from 2,231 in p11 to 3,218 in p12, and the skew between gated and ungated registers (128.5 ps)
+  was not reduced.
 * The flow's CI check judges unconstrained endpoints in mode func only. In mode shift OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so gated registers read as unconstrained there.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
-  has no repair in mode shift itself, and the run p11 that made the current database read scan_en free but not yet the
-  crossings' hold.
+  has no repair in mode shift itself.
+* The buffers that flow/clock.tcl adds for slow clock pins take names from insert_buffer with a suffix, so the script
+  does not find their nets to mark them as clock nets. Timing treats them as clock nets, but the layout picture draws
+  the clock tree only down to these buffers.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
-* The hand-off views are built from run p11's final database before the ECO stage.
+* Release 1.0 has not been made: it needs a `make signoff` from a clean checkout with the ECO stage routed.
