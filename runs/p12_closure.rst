@@ -207,3 +207,21 @@ gated and ungated registers was not reduced further.
 Static drop of VDD (left) and VSS (right) on p12 from sign-off's pin voltages (scripts/ir_map.py), blue for none and
 red for 5.5 mV. The worst points are a memory's pins on VDD (buffer 7) and the clock buffer beside buffer 3's clock
 pin on VSS.
+
+Own checks and what went unchecked
+----------------------------------
+
+``make -k signoff-own`` ran on the same database with FINAL_RESULTS pointing at it: SLVT 0.94% (789 of 83,979
+instances) and its self-test, the chain flush through all eight chains (two of 1,689 and six of 1,688 flops) and its
+self-test, the four-state check, the removal-only platform check and the GDS layer check. Its results for the
+floorplan check, the views and the hand-off check are given below where they were read.
+
+A first try of those checks passed ECO_RESULTS instead, to point them at the database. The ECO stage's own rule,
+which removes its target first, then matched p12's final database, removed it and began an ECO run of its own before
+it was stopped. The database was written again by the flow's final report step from 6_1_fill.odb, and its netlist and
+DEF came out identical to the first (md5), while the SPEF differs in its date line. Sign-off had finished reading the
+database before this happened. The Makefile now has FINAL_RESULTS for that purpose.
+
+Not checked: the ECO stage on p12 did not route through, so no sign-off ran on an ECO result, and release 1.0 was not
+made. The clock buffers of flow/clock.tcl take suffixed names from insert_buffer, so the script does not mark their
+nets as clock nets (timing still treats them as clock nets).
