@@ -57,14 +57,17 @@ check-floorplan:
 		CHECK_ODB=$(or $(CHECK_ODB),$(FLOW_RESULTS)/3_3_place_gp.odb)
 	grep -qx 'FLOORPLAN PASS' $(FLOW_LOGS)/check_floorplan.log
 
-# the check must fail on a settings file that routes on M8, on a database with a macro turned by 90 degrees and on
-# one with a scan chain cut open
+# the check must fail on a settings file that routes on M8, on one that widens the frozen die, on a database with a
+# macro turned by 90 degrees and on one with a scan chain cut open
 FAULTS = $(FLOW_WORK)/faults
 check-floorplan-faults:
 	mkdir -p $(FAULTS)
 	printf 'include %s\nexport MAX_ROUTING_LAYER = M8\n' $(FLOW_CONFIG) > $(FAULTS)/config.mk
 	! $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk check-floorplan FLOW_CONFIG=$(FAULTS)/config.mk
 	grep -q '^FAIL MAX_ROUTING_LAYER' $(FLOW_LOGS)/check_floorplan.log
+	printf 'include %s\nexport DIE_AREA = 0 0 250.0 165.24\n' $(FLOW_CONFIG) > $(FAULTS)/wide.mk
+	! $(MAKE) -f $(FLOW_ROOT)/flow/flow.mk check-floorplan FLOW_CONFIG=$(FAULTS)/wide.mk
+	grep -q '^FAIL DIE_AREA' $(FLOW_LOGS)/check_floorplan.log
 	printf '%s\n' 'read_db $(FLOW_RESULTS)/3_3_place_gp.odb' \
 		'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; $$inst setPlacementStatus FIRM; break } }' \
 		'write_db $(FAULTS)/turned.odb' > $(FAULTS)/turn_macro.tcl
