@@ -198,15 +198,15 @@ Static drop
 ``make ir`` writes the drop report and map from the drop analysis of a sign-off run. VIEWS_SIGNOFF names the run's
 folder (build/signoff/pyxis_bt by default, where signoff run writes), and VIEWS_BUMPS the feed points that the run
 was given (signoff/bumps.toml by default). scripts/ir_map.py draws the map. The target fails when the run has no drop
-analysis, or was fed at another number of points than the file lists. The sign-off run of run p11, with its final
-database before the ECO stage and the 15 VDD and 16 VSS bumps 50 um apart that signoff/bumps.toml listed then, gave
-the following at 94.8 mW (mode func, TT, 0.7 V). Both rails exceed the 3% budget.
+analysis, or was fed at another number of points than the file lists. The sign-off run of run p12, on its final
+database before the ECO stage with the 20 VDD and 15 VSS pads of signoff/bumps.toml, gave the following at 62.6 mW
+(mode func, TT, 0.7 V, with each memory at its full-activity figure). Both rails are well inside the 3% budget.
 
 ====== ========== ============ ========== ==========================================================
 Rail   Worst (mV) Worst (%)    Mean (mV)  Worst place (um)
 ====== ========== ============ ========== ==========================================================
-VDD    23.6       3.37         15.3       clkbuf_leaf_6_core_clk (82.1, 145.5)
-VSS    30.9       4.41         16.4       calibration store 0 macro (10.5, 22.9)
+VDD    5.5        0.78         1.4        measurement buffer 7 macro (234.9, 142.2)
+VSS    5.5        0.79         1.5        clock buffer beside buffer 3's clock pin (103.4, 163.1)
 ====== ========== ============ ========== ==========================================================
 
 Hand-off check
@@ -226,25 +226,25 @@ within 2 ps of the model's arc, whose clock-to-output table is interpolated at 5
 fails too. ``make check-handoff-selftest`` shows that the check fails on a copy of the abstract with rpt_tvalid moved
 to the west edge, and on a copy of the func ss model with the setup arc of meas_tvalid 10 ps longer.
 
-The check fails on run p11 (final database before the ECO stage).
+On run p12 (final database before the ECO stage) the pins part passes: 156 signal pins on their own edges and equal
+to the netlist's ports, VDD and VSS on M7, no pin above M7. The timing part fails in func at ss by 0.12 ps on one arc
+and passes in the other sessions.
 
-====== ====== ====== ========= ============ ================= ==============================================
-Mode   Corner Arcs   Values    Worst setup  Worst clock-to-   Clock-to-output arcs beyond 2 ps
-                               or hold      output
-====== ====== ====== ========= ============ ================= ==============================================
-func   ss     229    458       0.00 ps      86.0 ps           scan_out[0] to [7], rpt_tdata[49] (2.02 ps)
-func   tt     229    458       0.00 ps      58.0 ps           scan_out[0] to [7]
-func   ff     229    458       0.00 ps      43.6 ps           scan_out[0] to [7]
-shift  ss     139    278       0.00 ps      17.1 ps           scan_out[7]
-shift  tt     139    278       0.00 ps      14.8 ps           scan_out[7]
-shift  ff     139    278       0.00 ps      13.5 ps           scan_out[7]
-====== ====== ====== ========= ============ ================= ==============================================
+====== ====== ========= ================= ==================================================================
+Mode   Corner Values    Worst difference  Beyond 2 ps
+====== ====== ========= ================= ==================================================================
+func   ss     458       2.12 ps           rpt_tdata[49] clock-to-output (Liberty 389.89 ps, block 392.01 ps)
+func   tt     458       1.56 ps
+func   ff     458       1.26 ps
+shift  ss     278       1.59 ps
+shift  tt     278       1.17 ps
+shift  ff     278       0.95 ps
+====== ====== ========= ================= ==================================================================
 
 The setup and hold arcs agree exactly, since both sides time the same netlist and parasitics. The clock-to-output
-tables do not. write_timing_model reads the driver's own table at the load on the axis alone, so the wire inside the
-block drops out of every point of the table, and the arc is short by about that wire's capacitance times the
-driver's slope. Behind the output buffers of the meas_* and rpt_* ports (about 0.5 fF) this stays within 2 ps, except
-rpt_tdata[49] at SS. In run p11, scan_out[0] to scan_out[4] are driven straight from the chains' last flops over up
-to 15.6 fF with 225 ps edges at SS, and their arcs are up to 86 ps short. The ECO stage buffers these ports. The arcs
-of scan_out[5] to scan_out[7] are 9 to 17 ps short. In mode shift the models and the block agree that only meas_tready,
-rpt_tvalid and scan_out[7] have a clock-to-output path.
+tables do not quite. write_timing_model reads the driver's own table at the load on the axis alone, so the wire
+inside the block between the output buffer and the pin drops out of every point of the table, and the arc is short by
+about that wire's capacitance times the driver's slope. With a buffer beside every output pin this stays within
+2 ps, except rpt_tdata[49] at SS. Run p11 had scan_out[0] to scan_out[4] driven straight from flops over up to
+15.6 fF, and arcs up to 86 ps short. In mode shift both sides hold fewer values (278 against 458
+in func), because several ports have no clock-to-output path there. Why was not traced.

@@ -213,8 +213,12 @@ Own checks and what went unchecked
 
 ``make -k signoff-own`` ran on the same database with FINAL_RESULTS pointing at it: SLVT 0.94% (789 of 83,979
 instances) and its self-test, the chain flush through all eight chains (two of 1,689 and six of 1,688 flops) and its
-self-test, the four-state check, the removal-only platform check and the GDS layer check. Its results for the
-floorplan check, the views and the hand-off check are given below where they were read.
+self-test, the four-state check, the removal-only platform check and the GDS layer check. The floorplan check passed,
+with the outline settings and the database equal to the frozen die and core (40,579.5 um2 against at most 40,580)
+and 56.0% at the floorplan. All views were written. The hand-off check's pins part passed, and its timing part failed
+in func at ss on one arc, rpt_tdata[49] clock-to-output 2.12 ps apart against 2 ps (Liberty 389.89 ps, block
+392.01 ps), with every other value within 1.59 ps. Its self-test passed. That miss stands in signoff/pending under
+check-handoff.
 
 A first try of those checks passed ECO_RESULTS instead, to point them at the database. The ECO stage's own rule,
 which removes its target first, then matched p12's final database, removed it and began an ECO run of its own before
