@@ -128,7 +128,8 @@ The block has eight scan chains from scan_in[i] to scan_out[i], all on the south
 returns its input inverted. Chain 7 ends with the 89 sched_clk flops behind one lockup latch, transparent while
 core_clk is low, and no other chain passes between the clocks. scan_en selects shift when high and must be held low in
 functional operation. In shift it is timed like every other port, with 4 ns of the 10 ns period outside the block.
-Each scan_out is driven by a buffer beside its pin. Both resets must be held inactive while shifting.
+Each scan_in drives a buffer beside its pin, and each scan_out is driven by one. Both resets must be held inactive
+while shifting.
 
 Hand-off views
 --------------

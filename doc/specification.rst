@@ -390,7 +390,7 @@ where the trunks run, and routed on M4 to M7. flow/clock_tree.tcl gives the buil
 ============================ ===================== ==========================================================
 Setting                      Value                 Reason
 ============================ ===================== ==========================================================
-register leaves              16 sinks, 25 um       run p11 let leaves span 50 um, and some crossed a track store
+register leaves              16 sinks, 14 um       leaves of 25 um still crossed track store 0 (16.7 um wide) in p12
 clock gates (macro sinks)    4 gates, 30 um        run p11 grouped gates over up to 168 um, with 142 ps edges
 buffers                      BUFx24 (builder)      the builder's own choice, at every level
 trunk rule                   double spacing        the builder's own non-default rule, on trunk nets only
@@ -408,7 +408,9 @@ spans the core (the sched_clk registers, from the reset synchronisers at the sou
 where the routed edge runs well over the placement estimate. After the tree, flow/clock.tcl finds the clock pins over
 40 ps at SS in that estimate, groups them by net within 15 um, and gives each group a BUFx6f at its centre. On run
 p11's placement the settings above took the estimate from 67 pins over 50 ps at SS (142 ps worst) to one, and the
-buffers to none.
+buffers to none. On run p12's placement, a tree stage with 14 um leaves left no register leaf across a macro, where
+eight had crossed one at 25 um, and its hold repair took 1,604 cells instead of 2,555. The new nets of those buffers
+are marked as clock nets.
 
 After the tree, flow/clock.tcl sets clock_tree_built and reads the mode's constraints again, so that the port budgets
 count from the mean clock arrival, and repairs setup and hold at both corners. Hold repair may use the delay cells
@@ -418,8 +420,8 @@ hold buffers.
 
 Data slews are repaired to 80% of the limit (SLEW_MARGIN 20) at placement and after global routing, because routed
 wires read up to 15% slower than the estimate (368 ps against 320 on long scan links in run p11). After the chains are
-stitched, flow/scan_chains.tcl puts a BUFx2 between each chain's last flop and its scan_out port, since the flow
-buffers its ports before the chains exist.
+stitched, flow/scan_chains.tcl puts a BUFx2 between each scan_in port and its chain's first flop, and between each
+chain's last flop and its scan_out port, since the flow buffers its ports before the chains exist.
 
 Power grid
 ----------

@@ -74,10 +74,9 @@ foreach group $slow_groups {
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap member $members {lindex $member 2}] \
     -location $location -buffer_name clock_sink_buffer_$sink_buffers -net_name clock_sink_net_$sink_buffers
-  set sink_net [$block findNet clock_sink_net_$sink_buffers]
-  if {$sink_net ne "NULL"} {
-    $sink_net setSigType CLOCK
-  }
+  # insert_buffer adds a number to the net's name, so the new net is found from a load pin
+  set sink_net [[sta::sta_to_db_pin [get_pins [lindex $members 0 2]]] getNet]
+  $sink_net setSigType CLOCK
   incr sink_buffers
 }
 puts "clock tree: $sink_buffers buffers for slow clock pins"

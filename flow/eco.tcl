@@ -201,79 +201,108 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, [dict size $changed] nets routed again"
 
+# an unchanged database keeps its wires
+set reroute [expr {[dict size $changed] > 0}]
+
 # wire ends on tile edges
 # the router works in tiles of seven gcells, from the grid's origin in its first pass and shifted by two and by
 # five gcells in the next two, and takes each end of a routed wire inside a tile that lies on a pin of its net as
 # that pin's connection. The last route split its wires at those edges, so a pin across an edge with its access
 # point in the next tile stops the router with DRT-1231 (in the first pass on p11, in the third on p12). These
 # nets lose their wires too and are routed again from their guides
-set grid [$block getGCellGrid]
-lassign [$grid getGridPatternX 0] origin_x count_x step_x
-lassign [$grid getGridPatternY 0] origin_y count_y step_y
-set tile_x [expr {7 * $step_x}]
-set tile_y [expr {7 * $step_y}]
-set edge_nets [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] inst_x inst_y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set edges_x {}
-    set edges_y {}
-    foreach shift {0 2 5} {
-      set start_x [expr {$origin_x - $shift * $step_x}]
-      set first [expr {$start_x + ([$box xMin] - $start_x + $tile_x - 1) / $tile_x * $tile_x}]
-      for {set x $first} {$x <= [$box xMax]} {incr x $tile_x} {
-        lappend edges_x $x
-      }
-      set start_y [expr {$origin_y - $shift * $step_y}]
-      set first [expr {$start_y + ([$box yMin] - $start_y + $tile_y - 1) / $tile_y * $tile_y}]
-      for {set y $first} {$y <= [$box yMax]} {incr y $tile_y} {
-        lappend edges_y $y
-      }
-    }
-    if {$edges_x eq "" && $edges_y eq ""} {
-      continue
-    }
-    set access_x {}
-    set access_y {}
-    foreach access_point [$iterm getPrefAccessPoints] {
-      lassign [$access_point getPoint] x y
-      lappend access_x [expr {$inst_x + $x}]
-      lappend access_y [expr {$inst_y + $y}]
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint_ext] x y
-      } else {
+if {$reroute} {
+  set grid [$block getGCellGrid]
+  lassign [$grid getGridPatternX 0] origin_x count_x step_x
+  lassign [$grid getGridPatternY 0] origin_y count_y step_y
+  set tile_x [expr {7 * $step_x}]
+  set tile_y [expr {7 * $step_y}]
+  set edge_nets [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] inst_x inst_y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
       }
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      set box [$iterm getBBox]
+      set edges_x {}
+      set edges_y {}
+      foreach shift {0 2 5} {
+        set start_x [expr {$origin_x - $shift * $step_x}]
+        set first [expr {$start_x + ([$box xMin] - $start_x + $tile_x - 1) / $tile_x * $tile_x}]
+        for {set x $first} {$x <= [$box xMax]} {incr x $tile_x} {
+          lappend edges_x $x
+        }
+        set start_y [expr {$origin_y - $shift * $step_y}]
+        set first [expr {$start_y + ([$box yMin] - $start_y + $tile_y - 1) / $tile_y * $tile_y}]
+        for {set y $first} {$y <= [$box yMax]} {incr y $tile_y} {
+          lappend edges_y $y
+        }
+      }
+      if {$edges_x eq "" && $edges_y eq ""} {
         continue
       }
-      if {($x in $edges_x && $x ni $access_x) || ($y in $edges_y && $y ni $access_y)} {
-        dict set edge_nets [$net getName] $net
-        puts "eco: wire end on a tile edge at $x $y, [$inst getName]/[[$iterm getMTerm] getName]"
-        break
+      set access_x {}
+      set access_y {}
+      foreach access_point [$iterm getPrefAccessPoints] {
+        lassign [$access_point getPoint] x y
+        lappend access_x [expr {$inst_x + $x}]
+        lappend access_y [expr {$inst_y + $y}]
+      }
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y
+        } else {
+          continue
+        }
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        if {($x in $edges_x && $x ni $access_x) || ($y in $edges_y && $y ni $access_y)} {
+          dict set edge_nets [$net getName] $net
+          puts "eco: wire end on a tile edge at $x $y, [$inst getName]/[[$iterm getMTerm] getName]"
+          break
+        }
       }
     }
   }
+  dict for {name net} $edge_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $edge_nets] nets with a wire end on a tile edge routed again"
 }
-dict for {name net} $edge_nets {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [dict size $edge_nets] nets with a wire end on a tile edge routed again"
 global_route -end_incremental
 
 # routing
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# a pin that the router still finds without an access point stops it with DRT-1231. The net of that pin loses its
+# wires and the route starts again, at most four times
+if {$reroute} {
+  set route_log ""
+  for {set attempt 1} {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -droute_end_iter 64 -verbose 1}} message]} {incr attempt} {
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error "eco: detailed routing stopped on attempt $attempt: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [$inst findITerm [file tail $pin_name]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: attempt $attempt stopped on $pin_name, net [$net getName] routed again"
+    set route_log ""
+  }
+} else {
+  puts "eco: no cell changed, so the routed wires stand"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -5,10 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap size
-# each rail carries about 86 mA (60 mW at 0.7 V) from bumps 50 um apart, about 5.7 mA a bump. Spreading from a bump
-# through the M6 and M7 mesh drops about I / (2 pi) * Rs * pitch / width * ln(25 um / 0.5 um), with Rs about
-# 0.39 ohm a square on both layers. Straps of 0.544 um every 5.4 um give about 14 mV of the 21 mV budget, leave
-# the rest to M5, the vias and the rails, and take about a quarter of the M6 and M7 tracks.
+# each rail carries about 90 mA (62.8 mW at 0.7 V) from 15 to 20 bumps, 4.5 to 6 mA a bump. Spreading from a 20 um
+# pad through the M6 and M7 mesh drops about I / (2 pi) * Rs * pitch / width * ln(43 um / 10 um), with Rs about
+# 0.39 ohm a square on both layers. Straps of 0.544 um every 5.4 um give 4 to 5.5 mV of the 21 mV budget, leave the
+# rest to M5, the vias and the rails, and take about a quarter of the M6 and M7 tracks.
 set strap_width 0.544
 set strap_pitch 5.4
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]

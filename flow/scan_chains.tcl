@@ -136,6 +136,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $previous
   }
 
+  # input buffer
+  # the flow buffers its ports before the chains exist, so each scan_in gets its buffer here, at its pin
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  lassign [$scan_in getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation $pin_x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+
   foreach flop $members {
     [$flop findITerm SI] connect $previous
     set previous [output_net $block [$flop findITerm QN]]
@@ -168,8 +178,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # port buffer
-  # the flow buffered its ports before the chains existed, so each scan_out gets its buffer here, at its pin
+  # output buffer
   set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
   lassign [$scan_out getFirstPinLocation] found pin_x pin_y
   $buffer setLocation $pin_x [[$block getCoreArea] yMin]
