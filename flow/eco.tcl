@@ -282,8 +282,8 @@ global_route -end_incremental
 # wires and the route starts again, at most four times
 if {$reroute} {
   set route_log ""
-  for {set attempt 1} {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-      -droute_end_iter 64 -verbose 1}} message]} {incr attempt} {
+  for {set attempt 1} {[catch {tee -variable route_log [list detailed_route \
+      -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {incr attempt} {
     if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error "eco: detailed routing stopped on attempt $attempt: $message"
     }
