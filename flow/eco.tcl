@@ -118,6 +118,35 @@ foreach port [get_ports -filter "direction==input"] {
 }
 puts "eco: $input_buffers input port buffers"
 
+# output buffers beside their pins
+# the timing models leave out the wire between an output's buffer and its pin, which made rpt_tdata[49]'s
+# clock-to-output 2.12 ps slower in the block than in its model in run p12 (6.3 um of wire). Each output buffer more
+# than 3 um from its pin is moved to the core edge beside the pin, which lies 2.2 um inside the die, and legalised with
+# the new cells
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach port [get_ports -filter "direction==output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= 3 * $dbu} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set target_x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set target_y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $target_x $target_y
+    incr moved_buffers
+  }
+}
+puts "eco: $moved_buffers output buffers moved beside their pins"
+
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
 # sign-off's derated slews read a little higher than the flow's
@@ -155,12 +184,12 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $inserted delay cells in front of hold misses"
 
-# placement of the new and resized cells
-# the others are locked, so only new cells and cells that grew move
+# placement of the new, resized and moved cells
+# the others are locked, so that only these move
 set unchanged {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    if {[lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
