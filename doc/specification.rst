@@ -501,6 +501,35 @@ single point for each bump, and the pads add the rest of the margin. With pads, 
 BUFx24 clock delay buffer (delaybuf_6_core_clk at 214.5, 39.7 um) in the channel between the two track memories at the
 south-east corner. Away from it, 99.9% of the cell pins see less than 3.9 mV on VDD and 3.4 mV on VSS.
 
+ECO stage
+---------
+
+flow/eco.tcl mends the last misses on the routed database as the flow variant eco, and sign-off and the hand-off
+views read its result. It reads the final report's extracted parasitics, restarts global routing incrementally from
+the stored guides, and makes these changes in order:
+
+========================================= ==========================================================================
+Change                                    Reason
+========================================= ==========================================================================
+BUFx12f per group of clock pins over      a leaf routed round a macro reaches its far pins with a slow edge; 50 ps at
+50 ps at SS, fed from the same net        SS leaves room under the 60 ps limit at TT
+BUFx2 on each port that meets no buffer   the chains are stitched after the flow buffers its ports
+output buffers more than 3 um from their  the timing models leave out the wire from an output's buffer to its pin
+pins moved to the core edge beside them
+repair_design with a 10% slew margin,     sign-off's derated slews read a little higher than the flow's
+then setup and hold repair (5 ps margin,
+delay cells allowed)
+an HB4xp67 before each pin still missing  repair_timing can leave a few endpoints (RSZ-0064)
+hold with 150 ps of setup slack
+========================================= ==========================================================================
+
+Only the new, resized and moved cells are legalised. The nets of those cells lose their wires, and so do nets whose
+old wire ends on the edge of one of the router's tiles at a pin. The router takes such an end as the pin's connection
+and stopped with DRT-1231 (a pin without an access point) on p11 and p12. The router's tiles are seven gcells wide and
+start at the grid's origin in its first pass and two and five gcells to one side in the next two, so all three sets of
+edges are searched. If the router still stops with DRT-1231, the named pin's net loses its wires too and the route
+starts again, at most four times. A database in which no cell changed keeps its wires and is not routed again.
+
 Reduced stack
 -------------
 

@@ -113,10 +113,10 @@ The routed netlist is run by make signoff.
 Open
 ----
 
-* Gate-level simulation, equiv, rtl and structure passed on the routed final netlists of runs p11 and p12 (the whole
-  ``signoff run`` of runs/p11_routed.rst and runs/p12_closure.rst), not yet on a netlist after the ECO stage, whose
-  routing has not got through. rtl rests on random runs for the compare points that the proof leaves open (840 of
-  42,192 on p12).
+* Gate-level simulation, equiv, rtl and structure passed on the routed final netlists of runs p11 and p12 and on the
+  ECO stage's netlist of run p13 (the whole ``signoff run`` of runs/p11_routed.rst, runs/p12_closure.rst and
+  runs/p13_release.rst). rtl rests on random runs for the registers whose next state the proof leaves open (838 of
+  13,659 on p13).
 * The RTL's own assertions assume that the reset has acted. From a random start some of them can fire before the first
   reset, so they hold in RTL runs from a zero start only. Gate-level runs carry no assertions.
 

@@ -28,6 +28,9 @@ p11   d3eb341, make          final [8]_   +23       0         n/a       -131  0 
 p12   62dc3bc, make signoff  clock tree   0 [9]_    0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 p12   62dc3bc, make signoff  global route 0 [10]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 p12   62dc3bc, make signoff  final [11]_  +22       0         n/a       -21   0        0     79,514    83,979   12,752
+p13   d1f8a6a, make signoff  clock tree   0 [12]_   0         n/a       +10   n/a      n/a   79,514    n/a      n/a
+p13   d1f8a6a, make signoff  global route 0 [13]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
+p13   e66cad3, ECO stage     final [14]_  +21       0         n/a       -5    0        0     79,514    84,017   12,811
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -61,6 +64,15 @@ instance count were not taken, and its area is the placer's design area less the
 .. [11] Sign-off's own figures on the routed final database before the ECO stage, as for p11. The hold miss is one
    path from scan_in[3], in both modes and every corner (-21 ps at SS).
 
+.. [12] After repair (+0.27 ps). Before it, -129 ps over 86 endpoints; hold -141 ps over 2,514 endpoints, repaired
+   with 2,386 cells. Leaves of 14 um.
+
+.. [13] After repair (+0.037 ps). Before it, -64 ps over 195 endpoints with global-route parasitics; hold -26 ps over
+   698 endpoints, repaired to +10 ps with 634 cells.
+
+.. [14] Sign-off's own figures on the ECO stage's database, which the release reads. The hold miss is one path from
+   scan_in[4], in both modes and every corner (-4.95 ps at SS).
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0.

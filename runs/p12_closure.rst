@@ -156,7 +156,7 @@ the first pass to 970 after the second, and stopped in the third::
 The passes after the first shift the router's tiles by two and by five gcells, and the scan covered the first pass's
 edges only. flow/eco.tcl now scans the edges of all three. A second try with that scan was started at the end of the
 session and had not finished when this record was written, so no ECO result of p12 exists and the sign-off below is
-that of p12's final database before the ECO stage.
+that of p12's final database before the ECO stage. A third try routed clean and is recorded in p13_release.rst.
 
 Sign-off
 --------

@@ -6,46 +6,46 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p12](runs/p12_layout.png)
+![Routed block, run p13](runs/p13_layout.png)
 
-Routed block of run p12 (scripts/layout_picture.py on its final database): measurement buffers along the north edge,
-calibration stores south-west, track stores south-east, standard-cell density in blue, the clock trees in red and
-orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
+Routed block of run p13 after its ECO stage (scripts/layout_picture.py on its final database): measurement buffers
+along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
+clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
-**The block is not signed off.** Run p12, `make signoff` in a clean checkout of commit 62dc3bc, routed the block clean
-to GDS. Its ECO stage stopped in detailed routing, so `signoff run --record` ran in full on p12's final database before
-the ECO stage, and ends SIGNOFF OPEN: 26 checks pass, and three small misses stand in signoff/pending (one hold path
-from scan_in[3], 15 clock pins over the clock-slew limit, scan_in[3] unbuffered). Static drop, data slew and the
-other port buffers, open in run p11, now pass. No release has been made.
+**The block is not signed off.** Run p13, `make signoff` in a clean checkout of commit d1f8a6a (brought to e66cad3,
+which changes only the ECO script, before its ECO stage), routed the block clean, and its ECO stage routed clean as
+well. Sign-off of the ECO stage's database leaves one check open: a single hold path from scan_in[4] misses by 4.95 ps
+at SS (2.15 ps at TT, 2.35 ps at FF), and stands in signoff/pending. Every other check passes, clock-pin slew and port
+buffers included.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below).
 
 ## Targets and results
 
-All figures are from `signoff run --record` on run p12's final database before the ECO stage, unless a row says
-otherwise (runs/p12_closure.rst, runs/signoff.csv).
+All figures are from `signoff run --record` in `make signoff` of run p13, on the ECO stage's database
+(runs/p13_release.rst, runs/signoff.csv), unless a row says otherwise.
 
 | Target | Goal | Result |
 | --- | --- | --- |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
-| core_clk | 800 MHz at SS | met, +22.5 ps (func, SS, extracted); TT +356.5 ps, FF +460.3 ps |
+| core_clk | 800 MHz at SS | met, +21.1 ps (func, SS, extracted); TT +354.3 ps, FF +443.5 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
-| Scan shift | 100 MHz | met, +4,403.9 ps (shift, SS) |
-| Hold | met in every mode and corner | one path from scan_in[3] misses: -21.2 ps SS, -14.3 ps TT, -12.3 ps FF, in both modes; open |
-| Clock-pin slew | 60 ps at TT | 75.3 ps on 15 pins of one leaf in the engine loop; open |
-| Data slew and ports | 320 ps; a buffer on every port | slew met; scan_in[3] unbuffered; open |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 28.3 ps, 12.3 ps |
+| Scan shift | 100 MHz | met, +4,434.4 ps (shift, SS) |
+| Hold | met in every mode and corner | one path from scan_in[4] misses: -4.95 ps SS, -2.15 ps TT, -2.35 ps FF, in both modes; open |
+| Clock-pin slew | 60 ps at TT | 41.6 ps |
+| Data slew and ports | 320 ps; a buffer on every port | 275.6 ps at SS; every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 24.4 ps, 15.4 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) |
-| Placed instances | about 50,000 planned | 83,979 placed cells |
+| Placed instances | about 50,000 planned | 84,017 placed cells |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.2% in the final database |
-| SLVT share | at most 25% of instances | 0.94% (789 of 83,979 instances, make signoff-own) |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,017 instances, make signoff-own) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all |
-| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.79% (5.54 mV) at 62.6 mW |
-| Power | none set | 62.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
+| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.80% (5.60 mV) at 63.6 mW |
+| Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
 | DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical in signoff/pending |
+| Full sign-off | SIGNOFF PASS | open on slack (hold) only, in signoff/pending |
 
 ## Build and test
 
@@ -95,8 +95,8 @@ abstract and the six timing models (generated by make views, copied by make view
 
 ## RTL freeze
 
-The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11 and p12 asked
-for no RTL change: their misses are hold, clock and data slew, port buffers and static drop, which the flow and the
+The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11, p12 and p13
+asked for no RTL change: their misses are hold, clock and data slew, port buffers and static drop, which the flow and the
 ECO stage answer. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
@@ -105,22 +105,18 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* The ECO stage does not route through yet. On p12 it stopped in the router's third pass on a pin whose net's old
-  wire ends on a tile edge (DRT-1231). flow/eco.tcl now looks for such ends on the edges of the first three passes,
-  which has not been tried through to the end. No sign-off has run on an ECO result, and the three misses below are
-  what it would repair.
-* One hold path (scan_in[3] to u_engine.u_loop.context_s12[96] SI, -21.2 ps at SS) and the unbuffered scan_in[3]:
-  flow/scan_chains.tcl buffers every scan_out but joins each scan_in straight to its chain's first flop.
-* 15 clock pins on one leaf of the engine loop's stage 13 beside track store 0 read 75.3 ps at TT against 60.
-* The hold cells rose from 2,231 in p11 to 3,218 in p12, and the skew between gated and ungated registers (128.5 ps)
+* One hold path, scan_in[4] through its port buffer to u_engine.g_delay[15].slot[1] SI, misses by 4.95 ps at SS.
+  The scan ports' input delays count from the register whose clock arrival is nearest the mean, and the flow's
+  sessions (SS and FF loaded together) pick a different register from sign-off's (one corner at a time), whose early
+  arrival at SS is 16.7 ps later. The flow and its ECO stage therefore timed this path at +13.2 ps and left it. The
+  flow needs the same reference as sign-off, or a hold margin on paths from inputs that covers the difference.
+* The hold cells fell from 3,218 in p12 to 3,026 in p13, and the skew between gated and ungated registers (131 ps)
   was not reduced.
+* The abstract's obstructions stop at y 164.4 um, the top of the block's own shapes, and leave a 0.84 um strip along
+  the north edge of the outline unobstructed.
 * The flow's CI check judges unconstrained endpoints in mode func only. In mode shift OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so gated registers read as unconstrained there.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
-* The buffers that flow/clock.tcl adds for slow clock pins take names from insert_buffer with a suffix, so the script
-  does not find their nets to mark them as clock nets. Timing treats them as clock nets, but the layout picture draws
-  the clock tree only down to these buffers.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
-* Release 1.0 has not been made: it needs a `make signoff` from a clean checkout with the ECO stage routed.
