@@ -183,3 +183,23 @@ timing (p12: 2.12 ps on rpt_tdata[49]). Its self-test passed.
 
 Not checked: the fix for the hold miss above has not been written or run. Leaves of 14 um were tried on p12's
 placement only before p13 used them, and p13's own tree took 2,386 hold cells, not the 1,604 of that trial.
+
+Release 1.0
+-----------
+
+Commit 20346b9 added the ECO stage's views, runs/signoff.csv and signoff/pending to the record above, and
+``make signoff FLOW_CORES=11 SIGNOFF_ARGS=--record`` ran again on it in the same checkout. The flow and the ECO stage
+were up to date (only the base GDS was merged again, in 20 s), the views were up to date, and sign-off and the own
+checks ran in full on the same database. runs/signoff.csv came out unchanged::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 441 s
+    OPEN  slack        30 of 36 items passed, 456 s
+    PASS  clocks       16 of 16 items passed, 916 s
+    SIGNOFF OPEN pyxis_bt (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed again, with the same figures. ``signoff run --release`` on the same build
+(build/signoff_release) failed on slack alone, since the release bars leave nothing open::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL pyxis_bt (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
