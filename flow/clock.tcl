@@ -31,7 +31,9 @@ detailed_placement
 
 # port budgets follow the tree
 # the constraints take the ports' budgets from the mean clock arrival once the tree is built, so they are read
-# again here and timing is repaired against them rather than against ideal clocks
+# again here and timing is repaired against them rather than against ideal clocks. The clock nets' parasitics
+# are estimated first, since the reference register is picked by its arrival
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PYXIS_SDC)
 estimate_parasitics -placement

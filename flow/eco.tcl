@@ -3,17 +3,22 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
-read_sdc $::env(PYXIS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# extracted parasitics
+# extracted parasitics and constraints
 # the final report's extraction of the start database is read, because extract_parasitics drops the detailed
 # router's patches (sign-off's layout notes, routing) and this session routes again. The kit has one set of
-# extraction rules, so both corners read the same file
+# extraction rules, so both corners read the same file.
+# the constraints come after the parasitics, because the port budgets count from a register picked by its clock
+# arrival. Read before them, the pick rested on unloaded clock nets, and the ECO stage of run p13 timed scan_in[4]
+# 18 ps better than sign-off did. The parasitics are read again after the port loads
 set start_spef [file rootname $::env(ECO_START)].spef
+read_spef -corner slow $start_spef
+read_spef -corner fast $start_spef
+set ::clock_tree_built 1
+read_sdc $::env(PYXIS_SDC)
 read_spef -corner slow $start_spef
 read_spef -corner fast $start_spef
 
