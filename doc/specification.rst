@@ -324,6 +324,15 @@ latency, and sets their 1.25 ns bound again. The read pointer's synchroniser is 
 p11 the core_clk tree arrived 455 ps after the source, the sched_clk tree 252 ps, and its first stage missed hold by
 154 ps in shift.
 
+The port budgets count from the register that at_mean_arrival picks by its clock arrival, so the pick depends on the
+corners loaded and on the parasitics. Sign-off picks one register for each corner from its own extraction, while the
+flow's sessions load SS and FF together. On the routed database of run p13, a session of both corners that read the
+routed parasitics before the constraints timed scan_in[4] 7 ps better than sign-off, and the ECO stage, which read
+them after the constraints, 18 ps better. flow.sdc therefore sets a minimum delay of 15 ps from every data input
+(meas_tdata, meas_tvalid, meas_tlast, meas_tuser, rpt_tready and scan_in), so that the flow repairs those paths to
+15 ps of hold slack. The tree stage estimates the clock nets' parasitics before it reads the constraints, and the
+ECO stage reads the routed parasitics before them.
+
 Every register bank with an enable is behind a pyx_clock_gate: pipeline stages by their valid, FIFO entries by their
 write enable, configuration registers by their strobe, and the wrappers' registers by their request.
 
@@ -505,8 +514,8 @@ ECO stage
 ---------
 
 flow/eco.tcl mends the last misses on the routed database as the flow variant eco, and sign-off and the hand-off
-views read its result. It reads the final report's extracted parasitics, restarts global routing incrementally from
-the stored guides, and makes these changes in order:
+views read its result. It reads the final report's extracted parasitics, then constraints/flow.sdc, restarts global
+routing incrementally from the stored guides, and makes these changes in order:
 
 ========================================= ==========================================================================
 Change                                    Reason
