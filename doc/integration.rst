@@ -38,9 +38,8 @@ VDD, VSS                        top   M7      straps over the core 0.544 um wide
 =============================== ===== ======= ==================== ===========================================
 
 The abstract (views/pyxis_bt.lef) gives the exact shapes. The chip's stack ends at M7 as well. The block's grid takes
-M6 and M7 over the whole core, and the abstract obstructs M1 to M7 over the block up to y 164.4 um, the top of its
-own shapes, so the chip routes nothing over it and reaches the pins from outside the outline. The 0.84 um strip
-along the north edge above that holds no shape of the block.
+M6 and M7 over the whole core, and the abstract obstructs M1 to M7 over the whole outline, so the chip routes
+nothing over the block and reaches the pins from outside it.
 
 Supplies and bumps
 ------------------
