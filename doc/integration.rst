@@ -70,17 +70,17 @@ timing takes both ports to switch on the same tester edge, so any skew that the 
 hold slack of the paths between the two clocks.
 
 The insertion delay of each tree, from the clock port to the register at the mean arrival, was measured by the
-sign-off of run p13's final database (after the ECO stage):
+sign-off of run p14's final database (after the ECO stage):
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
 =========== ========= ========= =========
 core_clk    371 ps    282 ps    234 ps
-sched_clk   242 ps    184 ps    152 ps
+sched_clk   243 ps    184 ps    152 ps
 =========== ========= ========= =========
 
-The port registers of each clock lie within 25 ps of that mean at every corner, and the clock skew over all
-registers is 131.0 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
+The port registers of each clock lie within 26 ps of that mean at every corner, and the clock skew over all
+registers is 131.3 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
 
 Port budgets
 ------------
@@ -162,7 +162,7 @@ The abstract and the six timing models are also kept in views/, so that the top 
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
 the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The copies in views/
-are those of run p13's ECO stage database, the database of release 1.0.
+are those of run p14's ECO stage database, the database of release 1.1.
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts
@@ -198,7 +198,7 @@ Static drop
 ``make ir`` writes the drop report and map from the drop analysis of a sign-off run. VIEWS_SIGNOFF names the run's
 folder (build/signoff/pyxis_bt by default, where signoff run writes), and VIEWS_BUMPS the feed points that the run
 was given (signoff/bumps.toml by default). scripts/ir_map.py draws the map. The target fails when the run has no drop
-analysis, or was fed at another number of points than the file lists. The sign-off run of run p13, on the ECO
+analysis, or was fed at another number of points than the file lists. The sign-off run of release 1.1, on run p14's ECO
 stage's database with the 20 VDD and 15 VSS pads of signoff/bumps.toml, gave the following at 63.6 mW (mode func, TT,
 0.7 V, with each memory at its full-activity figure). Both rails are well inside the 3% budget.
 
@@ -226,17 +226,17 @@ within 2 ps of the model's arc, whose clock-to-output table is interpolated at 5
 fails too. ``make check-handoff-selftest`` shows that the check fails on a copy of the abstract with rpt_tvalid moved
 to the west edge, and on a copy of the func ss model with the setup arc of meas_tvalid 10 ps longer.
 
-On run p13 (the ECO stage's database) both parts pass: 156 signal pins on their own edges and equal to the
-netlist's ports, VDD and VSS on M7, no pin above M7, and every value within 2 ps in every session.
+On run p14 (the ECO stage's database of release 1.1) both parts pass: 156 signal pins on their own edges and equal
+to the netlist's ports, VDD and VSS on M7, no pin above M7, and every value within 2 ps in every session.
 
 ====== ====== ========= ================= ==================================================================
 Mode   Corner Values    Worst difference  Where
 ====== ====== ========= ================= ==================================================================
-func   ss     458       1.28 ps           scan_out[1] clock-to-output
-func   tt     458       0.92 ps           scan_out[1] clock-to-output
-func   ff     458       0.75 ps           scan_out[1] clock-to-output
-shift  ss     278       0.84 ps           scan_out[7] clock-to-output
-shift  tt     278       0.62 ps           meas_tready clock-to-output
+func   ss     458       1.23 ps           scan_out[1] clock-to-output
+func   tt     458       0.89 ps           scan_out[1] clock-to-output
+func   ff     458       0.73 ps           scan_out[1] clock-to-output
+shift  ss     278       0.85 ps           scan_out[7] clock-to-output
+shift  tt     278       0.62 ps           scan_out[7] clock-to-output
 shift  ff     278       0.54 ps           meas_tready clock-to-output
 ====== ====== ========= ================= ==================================================================
 
@@ -245,5 +245,5 @@ tables do not quite. write_timing_model reads the driver's own table at the load
 inside the block between the output buffer and the pin drops out of every point of the table, and the arc is short by
 about that wire's capacitance times the driver's slope. In run p12 rpt_tdata[49]'s buffer stood 6.3 um from its pin
 and its arc was 2.12 ps short at SS. The ECO stage now moves every output buffer more than 3 um from its pin to the
-core edge beside it, and in run p13 every clock-to-output arc lies within 1.28 ps. In mode shift both sides hold fewer
+core edge beside it, and in runs p13 and p14 every clock-to-output arc lies within 1.28 ps. In mode shift both sides hold fewer
 values (278 against 458 in func), because several ports have no clock-to-output path there. Why was not traced.

@@ -31,6 +31,11 @@ p12   62dc3bc, make signoff  final [11]_  +22       0         n/a       -21   0 
 p13   d1f8a6a, make signoff  clock tree   0 [12]_   0         n/a       +10   n/a      n/a   79,514    n/a      n/a
 p13   d1f8a6a, make signoff  global route 0 [13]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
 p13   e66cad3, ECO stage     final [14]_  +21       0         n/a       -5    0        0     79,514    84,017   12,811
+t14   5fce506 ECO on p13     final [15]_  +21       0         n/a       +4.0  0        n/a   n/a       n/a      n/a
+p14   5fce506, make signoff  clock tree   0 [16]_   0         n/a       +10   n/a      n/a   79,514    n/a      n/a
+p14   5fce506, make signoff  global route 0 [17]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
+p14   5fce506, ECO stage     final [18]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
+p15   6b859ca, make signoff  global route 0 [19]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -73,6 +78,20 @@ instance count were not taken, and its area is the placer's design area less the
 .. [14] Sign-off's own figures on the ECO stage's database, which the release reads. The hold miss is one path from
    scan_in[4], in both modes and every corner (-4.95 ps at SS).
 
+.. [15] ECO stage of 5fce506 on p13's routed base database (4 threads), read by ``signoff run --only slack`` alone.
+   Hold is the worst of every mode and corner (+4.0 ps in func at FF).
+
+.. [16] After repair (+0.27 ps). Before it, -129 ps over 86 endpoints; hold -141 ps over 2,517 endpoints with the
+   15 ps margin at the data inputs, repaired with 2,413 cells.
+
+.. [17] After repair (+0.037 ps). Before it, -64 ps over 195 endpoints with global-route parasitics; hold -26 ps over
+   699 endpoints, repaired to +10 ps with 635 cells.
+
+.. [18] Sign-off's own figures on the ECO stage's database. Hold is the worst of every mode and corner.
+
+.. [19] A rebuild of the release commit from an empty build at 11 threads. Its databases equal p14's bit for bit
+   through the tree stage. Its global-route database differs, with the same repairs in the log. It did not finish.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15.

@@ -6,49 +6,47 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p13](runs/p13_layout.png)
+![Routed block, run p14](runs/p14_layout.png)
 
-Routed block of run p13 after its ECO stage (scripts/layout_picture.py on its final database): measurement buffers
+Routed block of run p14 after its ECO stage (scripts/layout_picture.py on its final database): measurement buffers
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
-**The block is not signed off.** Release 1.0 is commit 20346b9 (doc/release.rst). Its run, p13, is `make signoff`
-in a clean checkout of commit d1f8a6a, brought to e66cad3 (which changes only the ECO script) before its ECO stage,
-and `make signoff` again on 20346b9 in the same checkout once the ECO stage's views were committed. The block and its
-ECO stage routed clean. Sign-off of the ECO stage's database ends SIGNOFF OPEN: 28 checks pass, and slack is open on a
-single hold path from scan_in[4], 4.95 ps at SS (2.15 ps at TT, 2.35 ps at FF), which stands in signoff/pending.
-Every script of the project's own passes, the hand-off check included.
-`signoff run signoff/pyxis_bt.toml --release` on the same build then ends SIGNOFF FAIL on slack alone, since
-the release bars leave nothing open; its other 29 checks pass, the record check among them.
+Release 1.1 is commit 6b859ca (doc/release.rst). `make signoff` on it ends **SIGNOFF PASS** (30 checks pass, none
+open, signoff/pending empty), every script of the project's own passes, and `signoff run --release` passes as well.
+The flow that made its database is run p14, `make signoff` in a clean checkout of commit 5fce506 with build/ empty.
+6b859ca adds only that run's views, runs/signoff.csv, the empty pending list and documents, and `make signoff` ran
+again on it in the same checkout. A `make signoff` of 6b859ca itself from an empty build has not been completed yet
+(see Open). Release 1.0 (commit 20346b9, run p13) was not signed off: it missed hold on one path by 4.95 ps.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below).
 
 ## Targets and results
 
-All figures are from `signoff run --record` in `make signoff` of run p13 on commit 20346b9, on the ECO stage's
-database (runs/p13_release.rst, runs/signoff.csv), unless a row says otherwise.
+All figures are from `signoff run` in `make signoff` on commit 6b859ca, on the ECO stage's database of run p14
+(runs/p14_port_hold.rst, runs/signoff.csv), unless a row says otherwise.
 
 | Target | Goal | Result |
 | --- | --- | --- |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
-| core_clk | 800 MHz at SS | met, +21.1 ps (func, SS, extracted); TT +354.3 ps, FF +443.5 ps |
+| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.5 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
-| Scan shift | 100 MHz | met, +4,434.4 ps (shift, SS) |
-| Hold | met in every mode and corner | one path from scan_in[4] misses: -4.95 ps SS, -2.15 ps TT, -2.35 ps FF, in both modes; open |
-| Clock-pin slew | 60 ps at TT | 41.6 ps |
-| Data slew and ports | 320 ps; a buffer on every port | 275.6 ps at SS; every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 24.4 ps, 15.4 ps |
+| Scan shift | 100 MHz | met, +4,436.4 ps (shift, SS) |
+| Hold | met in every mode and corner | met: +20.7 ps SS, +11.8 ps TT, +3.6 ps FF, the same in both modes |
+| Clock-pin slew | 60 ps at TT | 41.7 ps |
+| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.0 ps, 14.8 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) |
-| Placed instances | about 50,000 planned | 84,017 placed cells |
+| Placed instances | about 50,000 planned | 84,042 placed cells |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um |
 | Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,017 instances, make signoff-own) |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,042 instances, make signoff-own) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all |
 | Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.80% (5.60 mV) at 63.6 mW |
 | Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
 | DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (one hold path) in signoff/pending; 28 checks pass |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass and none is open; `--release` SIGNOFF PASS |
 
 ## Build and test
 
@@ -99,7 +97,7 @@ make views-refresh).
 
 ## RTL freeze
 
-The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11, p12 and p13
+The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11 to p14
 asked for no RTL change: their misses are hold, clock and data slew, port buffers and static drop, which the flow and the
 ECO stage answer. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -109,15 +107,17 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* One hold path, scan_in[4] through its port buffer to u_engine.g_delay[15].slot[1] SI, misses by 4.95 ps at SS.
-  The scan ports' input delays count from the register whose clock arrival is nearest the mean, and the flow's
-  sessions (SS and FF loaded together) pick a different register from sign-off's (one corner at a time), whose early
-  arrival at SS is 16.7 ps later. The flow and its ECO stage therefore timed this path at +13.2 ps and left it. The
-  flow needs the same reference as sign-off, or a hold margin on paths from inputs that covers the difference.
-* The hold cells fell from 3,218 in p12 to 3,026 in p13, and the skew between gated and ungated registers (131 ps)
+* Release 1.1's verdict came from `make signoff` on 6b859ca in the checkout of run p14, whose build was made from
+  empty at 5fce506. Every file that the flow reads is the same at both commits, but a `make signoff` of 6b859ca from an
+  empty build has not been completed. Run p15, started so from a clean checkout at 11 threads, wrote the same
+  databases as p14 bit for bit from synthesis through the tree stage. Its global-route database differs from p14's
+  in content, although the stage's log reports the same repairs, cell for cell. p15 had reached detailed routing
+  when this was written, so whether a clean rebuild gives the committed views again is not known.
+* The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
+  budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
+  margin rests on one measured difference of 7 ps (runs/p14_port_hold.rst).
+* The hold cells rose from 3,026 in p13 to 3,051 in p14, and the skew between gated and ungated registers (131 ps)
   was not reduced.
-* The abstract's obstructions stop at y 164.4 um, the top of the block's own shapes, and leave a 0.84 um strip along
-  the north edge of the outline unobstructed.
 * The flow's CI check judges unconstrained endpoints in mode func only. In mode shift OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so gated registers read as unconstrained there.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
