@@ -75,8 +75,8 @@ Run p14
 -------
 
 Run p14 is ``make signoff FLOW_CORES=11 SIGNOFF_ARGS=--record`` in a clean checkout of commit 5fce506 with build/
-empty. Synthesis, floorplan and placement took 25 min, the tree stage 5 min, global routing 24 min, detailed routing
-1 h 56 min, the final report 6 min, and the ECO stage 1 h 16 min to its GDS.
+empty. Synthesis, floorplan and placement took 20 min, the tree stage 5 min, global routing 24 min, detailed routing
+1 h 56 min, the final report 5 min, and the ECO stage 1 h 16 min to its GDS.
 
 The tree stage put 29 buffers at slow clock pins. Before its repair, setup missed by 129.5 ps over 86 endpoints and
 hold by 140.6 ps over 2,517 endpoints, with the 15 ps margin at the data inputs. The repair left setup at +0.27 ps
@@ -208,5 +208,6 @@ Database                        Same as p14
 
 1_2_yosys.v differs only in the checkout's path in its source attributes. The global-route stage's log of p15 equals
 p14's in every repair figure (310 buffers in 146 nets for slew, 275 buffers and 621 resized cells for setup to
-+0.037 ps, 635 hold cells), so where the databases part was not found. p15 was still in detailed routing when this
-record was written.
++0.037 ps, 635 hold cells), so where the databases part was not found. The first iteration of p15's detailed
+routing ended with 32,502 violations, as p14's did. p15 was still in its second iteration when this record was
+written.
