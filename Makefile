@@ -31,7 +31,7 @@ four-state:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
-ci: test ci-place signoff-early check-floorplan-faults
+ci: test ci-place ci-place-faults signoff-early check-floorplan-faults
 
 count-cells: platform
 	mkdir -p build/count

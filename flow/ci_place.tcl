@@ -40,14 +40,24 @@ proc captured {script} {
 set text [captured {read_sdc $::env(CI_SDC)}]
 verdict [expr {$text eq ""}] constraints "[file tail $::env(CI_SDC)] [expr {$text eq "" ? "read cleanly" : $text}]"
 
+# scan enable in shift
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift the case analysis moves from the
+# scan_en port to the scan flops' SE pins. The clock gates' SE pins are left free, and the gated registers are clocked
+if {$::env(CI_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDF*"] -filter "lib_pin_name==SE"]
+  set_case_analysis 1 $scan_enables
+  figure shift_case_pins [llength $scan_enables]
+}
+
 estimate_parasitics -placement
 
 # unconstrained endpoints
-# SI pins stay open until the chains are stitched after placement, so an open SI is listed apart. In shift,
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the gated registers read as unconstrained
-# there and only the names in the constraints are judged.
+# SI pins stay open until the chains are stitched after placement, so an open SI is listed apart. In shift, scan_en
+# and the clock gates' SE pins behind it are constant under the mode's own case analysis, so they are listed apart too
 set text [captured {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks}]
 set open_scan_inputs 0
+set held_scan_enables 0
 set findings {}
 set header ""
 set listed {}
@@ -60,22 +70,26 @@ foreach line [concat [split $text \n] [list "end of report"]] {
     set inst [$block findInst [string map {\[ \\[ \] \\]} [file dirname $pin_name]]]
     if {[file tail $pin_name] eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
       incr open_scan_inputs
+    } elseif {$::env(CI_MODE) eq "shift" && ($pin_name eq "scan_en" || ([file tail $pin_name] eq "SE" && $inst ne "NULL"
+        && [string match ICG* [[$inst getMaster] getName]]))} {
+      incr held_scan_enables
     } else {
       lappend listed $pin_name
     }
     continue
   }
-  if {$header ne "" && ([llength $listed] || ![regexp {unconstrained endpoint} $header])} {
+  if {$header ne "" && ([llength $listed] || ![regexp {unconstrained endpoint|missing set_input_delay} $header])} {
     lappend findings $header {*}[lrange $listed 0 9]
   }
   set header $line
   set listed {}
 }
-if {$::env(CI_MODE) eq "func"} {
-  verdict [expr {[llength $findings] == 0}] check_setup \
-    "[expr {[llength $findings] ? [join [lrange $findings 0 20] \n] : {clean}}], $open_scan_inputs open SI pins await stitching"
-} else {
-  puts "NOTE check_setup: [llength $findings] lines in shift, not judged here"
+verdict [expr {[llength $findings] == 0}] check_setup \
+  "[expr {[llength $findings] ? [join [lrange $findings 0 20] \n] : {clean}}], $open_scan_inputs open SI pins await stitching,\
+  $held_scan_enables scan enables held"
+
+# the rest does not depend on the mode and is judged in func
+if {$::env(CI_MODE) eq "shift"} {
   close $report
   if {$failures} {
     puts "CI-PLACE FAIL"

@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DES
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pyxis_bt/base
 
-.PHONY: synth floorplan place final eco ci-place check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place final eco ci-place ci-place-faults check-floorplan check-floorplan-faults
 
 synth:
 	$(MAKE) -f $(FLOW_ROOT)/flow/platform.mk platform
@@ -51,6 +51,15 @@ ci-place: place
 		CI_MODE=func CI_SDC=$(FLOW_ROOT)/constraints/func.sdc
 	grep -qx 'CI-PLACE PASS' $(FLOW_LOGS)/ci_place_func.log
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk check-floorplan
+
+# the shift check must fail on constraints that give scan_in no budget
+ci-place-faults: place
+	mkdir -p $(FLOW_WORK)/faults
+	grep -v 'scan_in' $(FLOW_ROOT)/constraints/shift.sdc > $(FLOW_WORK)/faults/shift_no_scan_in.sdc
+	! $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_fault \
+		CI_MODE=shift CI_SDC=$(FLOW_WORK)/faults/shift_no_scan_in.sdc
+	grep -q '^FAIL check_setup: .*missing set_input_delay' $(FLOW_LOGS)/ci_place_fault.log
+	grep -q '^  scan_in\[0\]' $(FLOW_LOGS)/ci_place_fault.log
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

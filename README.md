@@ -61,8 +61,8 @@ The test command, which CI runs first:
 It runs the model's tests, checks that the committed vector cases match their generator, runs
 `signoff run signoff/pyxis_bt.toml --only lock,design,bench,coverage,mutants`, and runs the project's own checks
 (removal-only platform, the GDS layer check's self-test, the four-state reset check). `make ci` adds the flow through
-global placement with its checks, `signoff run --early` on the placed database in both modes and the floorplan check's
-fault cases. That is what .ci/run calls.
+global placement with its checks in modes func and shift, the shift check's fault case, `signoff run --early` on the
+placed database in both modes and the floorplan check's fault cases. That is what .ci/run calls.
 
 | Target | What it does |
 | --- | --- |
@@ -74,6 +74,7 @@ fault cases. That is what .ci/run calls.
 | `make views-refresh` | copies the abstract and the six timing models into views/, where sign-off holds them to a fresh build |
 | `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on two bad copies |
 | `make ci-place` | the CI checks on the placed database and the floorplan check |
+| `make ci-place-faults` | the shift check on constraints that give scan_in no budget, which must fail |
 | `make bench` | every bench run in Verilator, with a summary |
 | `make count-cells` | cells by unit at synthesis |
 | `make picture` | a layout picture (PICTURE_ODB names the database) |
@@ -118,8 +119,6 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   margin rests on one measured difference of 7 ps (runs/p14_port_hold.rst).
 * The hold cells rose from 3,026 in p13 to 3,051 in p14, and the skew between gated and ungated registers (131 ps)
   was not reduced.
-* The flow's CI check judges unconstrained endpoints in mode func only. In mode shift OpenSTA passes no clock through a
-  clock gate whose test enable is held at 1, so gated registers read as unconstrained there.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
