@@ -8,7 +8,7 @@ include tb/bench.mk
 include flow/views.mk
 
 .PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture \
-	signoff signoff-own check-slvt check-slvt-selftest scan-flush bumps
+	signoff signoff-own check-slvt check-slvt-selftest scan-flush bumps hold-cells
 
 # the command that CI runs first, and that the README names
 test: model-test cases-check signoff-function own-checks
@@ -94,5 +94,11 @@ scan-flush:
 	bash tests/scan_flush/run.sh selftest $(FINAL_NETLIST)
 
 # bump feed points for the drop analysis, from the floorplan's M7 straps
+# hold cells of a tree-stage database, by endpoint, with the clock skew across each register pair
+hold-cells:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells \
+		HOLD_ODB=$(or $(HOLD_ODB),$(FLOW_RESULTS)/4_cts.odb)
+	grep -E '^(REGISTERS|HOLD)' $(FLOW_LOGS)/hold_cells.log
+
 bumps: floorplan
 	BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_TOML=signoff/bumps.toml openroad -no_init -exit scripts/bump_sources.tcl

@@ -117,8 +117,11 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
   budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
   margin rests on one measured difference of 7 ps (runs/p14_port_hold.rst).
-* The hold cells rose from 3,026 in p13 to 3,051 in p14, and the skew between gated and ungated registers (131 ps)
-  was not reduced.
+* The flow places about 3,050 hold cells (2,413 after the tree and 635 after global routing in p14). Most sit on direct
+  register hops between loop stages behind separate clock gates, which need about 15 ps even at zero skew because of
+  the derates below the trunk, the uncertainty and the flow's 10 ps margin. The gated and ungated registers arrive
+  within 9 ps of each other on average, so balancing them would not cut the cells. Two trials at the tree cut them
+  by 5% at best (runs/p16_hold_cells.rst), and neither was taken. The register skew of 131 ps was not reduced.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
