@@ -70,7 +70,8 @@ timing takes both ports to switch on the same tester edge, so any skew that the 
 hold slack of the paths between the two clocks.
 
 The insertion delay of each tree, from the clock port to the register at the mean arrival, was measured by the
-sign-off of run p14's final database (after the ECO stage):
+sign-off of run p14's final database (after the ECO stage). Run p16, the release run of release 1.2, gave the same
+figures:
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
@@ -162,7 +163,8 @@ The abstract and the six timing models are also kept in views/, so that the top 
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
 the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The copies in views/
-are those of run p14's ECO stage database, the database of release 1.1.
+are those of run p14's ECO stage database, the database of release 1.1. Run p16, a clean rebuild of release 1.2,
+wrote them again byte for byte.
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts
@@ -198,9 +200,10 @@ Static drop
 ``make ir`` writes the drop report and map from the drop analysis of a sign-off run. VIEWS_SIGNOFF names the run's
 folder (build/signoff/pyxis_bt by default, where signoff run writes), and VIEWS_BUMPS the feed points that the run
 was given (signoff/bumps.toml by default). scripts/ir_map.py draws the map. The target fails when the run has no drop
-analysis, or was fed at another number of points than the file lists. The sign-off run of release 1.1, on run p14's ECO
-stage's database with the 20 VDD and 15 VSS pads of signoff/bumps.toml, gave the following at 63.6 mW (mode func, TT,
-0.7 V, with each memory at its full-activity figure). Both rails are well inside the 3% budget.
+analysis, or was fed at another number of points than the file lists. The sign-off runs of release 1.1, on run
+p14's ECO stage's database, and of release 1.2 (run p16), on its own, with the 20 VDD and 15 VSS pads of
+signoff/bumps.toml, each gave the following at 63.6 mW (mode func, TT, 0.7 V, with each memory at its full-activity
+figure). Both rails are well inside the 3% budget.
 
 ====== ========== ============ ========== ==========================================================
 Rail   Worst (mV) Worst (%)    Mean (mV)  Worst place (um)
@@ -226,7 +229,7 @@ within 2 ps of the model's arc, whose clock-to-output table is interpolated at 5
 fails too. ``make check-handoff-selftest`` shows that the check fails on a copy of the abstract with rpt_tvalid moved
 to the west edge, and on a copy of the func ss model with the setup arc of meas_tvalid 10 ps longer.
 
-On run p14 (the ECO stage's database of release 1.1) both parts pass: 156 signal pins on their own edges and equal
+On runs p14 and p16 (the ECO stage's databases of releases 1.1 and 1.2) both parts pass: 156 signal pins on their own edges and equal
 to the netlist's ports, VDD and VSS on M7, no pin above M7, and every value within 2 ps in every session.
 
 ====== ====== ========= ================= ==================================================================

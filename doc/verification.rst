@@ -114,9 +114,10 @@ Open
 ----
 
 * Gate-level simulation, equiv, rtl and structure passed on the routed final netlists of runs p11 and p12 and on the
-  ECO stage's netlists of runs p13 and p14 (the whole ``signoff run`` of runs/p11_routed.rst, runs/p12_closure.rst,
-  runs/p13_release.rst and runs/p14_port_hold.rst). rtl rests on random runs for the registers whose next state the
-  proof leaves open (838 of 13,659 on p14, 64 runs of 20,000 cycles with no difference).
+  ECO stage's netlists of runs p13, p14 and p16 (the whole ``signoff run`` of runs/p11_routed.rst,
+  runs/p12_closure.rst, runs/p13_release.rst, runs/p14_port_hold.rst and runs/p16_release.rst). rtl rests on random
+  runs for the registers whose next state the proof leaves open (838 of 13,659 on p14 and p16, 64 runs of 20,000
+  cycles with no difference).
 * The RTL's own assertions assume that the reset has acted. From a random start some of them can fire before the first
   reset, so they hold in RTL runs from a zero start only. Gate-level runs carry no assertions.
 

@@ -36,9 +36,12 @@ p14   5fce506, make signoff  clock tree   0 [16]_   0         n/a       +10   n/
 p14   5fce506, make signoff  global route 0 [17]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
 p14   5fce506, ECO stage     final [18]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
 p15   6b859ca, make signoff  global route 0 [19]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
-t16a  p16's place, gates 16  clock tree   0 [20]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
-t16d  p16's place, margin 5  clock tree   0 [21]_   0         n/a       +5    n/a      n/a   n/a       n/a      n/a
-t16d  p16's place, margin 5  global route 0 [21]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
+p16   2c8a33a, make signoff  clock tree   0 [20]_   0         n/a       +10   n/a      n/a   79,514    n/a      n/a
+p16   2c8a33a, make signoff  global route 0 [20]_   0         n/a       +10   0        n/a   79,514    n/a      n/a
+p16   2c8a33a, ECO stage     final [21]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
+t16a  p16's place, gates 16  clock tree   0 [22]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t16d  p16's place, margin 5  clock tree   0 [23]_   0         n/a       +5    n/a      n/a   n/a       n/a      n/a
+t16d  p16's place, margin 5  global route 0 [23]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -95,13 +98,19 @@ instance count were not taken, and its area is the placer's design area less the
 .. [19] A rebuild of the release commit from an empty build at 11 threads. Its databases equal p14's bit for bit
    through the tree stage. Its global-route database differs, with the same repairs in the log. It did not finish.
 
-.. [20] The tree stage of 6862587 on p16's placed database (2 threads), with clock gates clustered 16 at a time
+.. [20] The release run of 2c8a33a from an empty build at 11 threads. Every figure of the tree and global-route stages
+   equals p14's (footnotes 16 and 17).
+
+.. [21] Sign-off's own figures on the ECO stage's database, all equal to p14's. SIGNOFF PASS, with the committed
+   views rebuilt byte for byte.
+
+.. [22] The tree stage of 6862587 on p16's placed database (2 threads), with clock gates clustered 16 at a time
    within 50 um. After repair (+0.04 ps), with 2,554 hold cells against p16's 2,413 (runs/p16_hold_cells.rst).
 
-.. [21] The tree stage on p16's placed database with a hold margin of 5 ps (2 threads, setup +0.27 ps, 1,481 hold
+.. [23] The tree stage on p16's placed database with a hold margin of 5 ps (2 threads, setup +0.27 ps, 1,481 hold
    cells), then global routing with the flow's 10 ps (4 threads, setup +0.020 ps, 1,406 hold cells): 2,887 in all
    against p16's 3,048.
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d.

@@ -12,19 +12,19 @@ Routed block of run p14 after its ECO stage (scripts/layout_picture.py on its fi
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
-Release 1.1 is commit 6b859ca (doc/release.rst). `make signoff` on it ends **SIGNOFF PASS** (30 checks pass, none
-open, signoff/pending empty), every script of the project's own passes, and `signoff run --release` passes as well.
-The flow that made its database is run p14, `make signoff` in a clean checkout of commit 5fce506 with build/ empty.
-6b859ca adds only that run's views, runs/signoff.csv, the empty pending list and documents, and `make signoff` ran
-again on it in the same checkout. A `make signoff` of 6b859ca itself from an empty build has not been completed yet
-(see Open). Release 1.0 (commit 20346b9, run p13) was not signed off: it missed hold on one path by 4.95 ps.
+Release 1.2 is commit 2c8a33a (doc/release.rst). `make signoff` in a clean checkout of it with build/ empty (run p16)
+ends **SIGNOFF PASS** (29 checks pass, none open, signoff/pending empty), every script of the project's own passes,
+and `signoff run --release` on the same build passes as well. The rebuild gave the committed abstract and timing
+models byte for byte, and every sign-off figure equal to run p14's, whose database release 1.1 (commit 6b859ca) had
+signed off in a build made at an earlier commit. Release 1.0 (commit 20346b9, run p13) was not signed off: it missed
+hold on one path by 4.95 ps.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below).
 
 ## Targets and results
 
-All figures are from `signoff run` in `make signoff` on commit 6b859ca, on the ECO stage's database of run p14
-(runs/p14_port_hold.rst, runs/signoff.csv), unless a row says otherwise.
+All figures are from `signoff run` in `make signoff` of commit 2c8a33a from an empty build, on the ECO stage's database
+of run p16 (runs/p16_release.rst, runs/signoff.csv), unless a row says otherwise. p14 gave the same figures.
 
 | Target | Goal | Result |
 | --- | --- | --- |
@@ -46,7 +46,7 @@ All figures are from `signoff run` in `make signoff` on commit 6b859ca, on the E
 | Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
 | DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass and none is open; `--release` SIGNOFF PASS |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass |
 
 ## Build and test
 
@@ -108,15 +108,10 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* Release 1.1's verdict came from `make signoff` on 6b859ca in the checkout of run p14, whose build was made from
-  empty at 5fce506. Every file that the flow reads is the same at both commits, but a `make signoff` of 6b859ca from an
-  empty build has not been completed. Run p15, started so from a clean checkout at 11 threads, wrote the same
-  databases as p14 bit for bit from synthesis through the tree stage. Its global-route database differs from p14's
-  in content, although the stage's log reports the same repairs, cell for cell. p15 had reached detailed routing
-  when this was written, so whether a clean rebuild gives the committed views again is not known.
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
   budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
-  margin rests on one measured difference of 7 ps (runs/p14_port_hold.rst).
+  margin rests on two measurements of how much better the flow's session reads the inputs than sign-off's way does:
+  7 ps on p13 (runs/p14_port_hold.rst) and up to 10.0 ps on p16 (runs/p16_release.rst), both at SS.
 * The flow places about 3,050 hold cells (2,413 after the tree and 635 after global routing in p14). Most sit on direct
   register hops between loop stages behind separate clock gates, which need about 15 ps even at zero skew because of
   the derates below the trunk, the uncertainty and the flow's 10 ps margin. The gated and ungated registers arrive
