@@ -6,9 +6,10 @@ include flow/platform.mk
 include flow/flow.mk
 include tb/bench.mk
 include flow/views.mk
+include eco/beam_edge/beam_edge.mk
 
 .PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture \
-	signoff signoff-own check-slvt check-slvt-selftest scan-flush bumps hold-cells
+	signoff signoff-check signoff-own check-slvt check-slvt-selftest scan-flush bumps hold-cells
 
 # the command that CI runs first, and that the README names
 test: model-test cases-check signoff-function own-checks
@@ -24,14 +25,16 @@ signoff-function:
 
 own-checks: check-platform check-platform-selftest check-gds-selftest four-state
 
+# the copy of another level runs its own script, on its own RTL
+FOUR_STATE_ROOT ?= .
 four-state:
-	bash tests/four_state/run.sh
-	bash tests/four_state/run.sh selftest
+	bash $(FOUR_STATE_ROOT)/tests/four_state/run.sh
+	bash $(FOUR_STATE_ROOT)/tests/four_state/run.sh selftest
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
-ci: test ci-place ci-place-faults signoff-early check-floorplan-faults
+ci: test ci-place ci-place-faults signoff-early check-floorplan-faults beam-edge-function beam-edge-bench-on-base
 
 count-cells: platform
 	mkdir -p build/count
@@ -57,13 +60,36 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SIGNOFF_ARGS ?=
 OWN = build/signoff_own
 
+# both levels, the base and eco beam_edge on its final database
+# the base level's checks run beside the eco stage, and its own scripts beside the eco level's checks. The two
+# levels' own scripts share work folders, so they never run side by side. Every step runs even after one fails,
+# and the target fails if any did
+SIGNOFF_LOGS = build/signoff_logs
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -f flow/platform.mk platform
+	status=0; \
+	$(MAKE) beam-edge-synth > $(SIGNOFF_LOGS)/beam_edge_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) eco || status=1; \
+	wait $$synth || status=1; \
+	$(MAKE) signoff-check > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) eco-beam-edge > $(SIGNOFF_LOGS)/eco_beam_edge.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) -k signoff-own > $(SIGNOFF_LOGS)/base_own.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-check-beam-edge > $(SIGNOFF_LOGS)/beam_edge.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) -k signoff-own-beam-edge > $(SIGNOFF_LOGS)/beam_edge_own.log 2>&1 || status=1; \
+	for log in beam_edge_synth base eco_beam_edge beam_edge base_own beam_edge_own; do \
+		echo "== $(SIGNOFF_LOGS)/$$log.log"; grep -E '^(SIGNOFF|[A-Z-]+ (PASS|FAIL)|make.*Error|eco: )' $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
+	exit $$status
+
 # the committed abstract and timing models are built first, since sign-off holds them to a fresh build, and the
 # other views after it, since the drop report reads sign-off's own analysis
-signoff: eco
+signoff-check:
 	status=0; \
 	$(MAKE) -j 3 lef lib VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
 signoff-own: four-state check-platform check-platform-selftest check-gds-selftest check-slvt check-slvt-selftest \

@@ -1,0 +1,35 @@
+include = ["signoff/pyxis_bt.limits.toml", "signoff/bumps.toml", "signoff/pyxis_bt.common.toml"]
+design = "build/eco/beam_edge/design.json"
+patience = 4
+
+# eco beam_edge on the base level's final database, with the netlist of the patched RTL
+[vars]
+results = "build/flow/results/asap7/pyxis_bt/beam_edge"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/pyxis_bt/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the cells of the old beam index cone that the new cone no longer reads are removed, and the fillers on the sites that the new cells take are displaced"
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+# hand-off views of the level; pins and outline are frozen, so the abstract is the base level's
+[[rebuilt]]
+committed = "views/pyxis_bt.lef"
+built = "build/views_beam_edge/pyxis_bt.lef"
+
+[[rebuilt]]
+committed = "views/beam_edge/*.lib"
+built = "build/views_beam_edge/*.lib"
