@@ -34,7 +34,8 @@ four-state:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
-ci: test ci-place ci-place-faults signoff-early check-floorplan-faults beam-edge-function beam-edge-bench-on-base
+ci: test ci-place ci-place-faults signoff-early check-floorplan-faults beam-edge-function beam-edge-bench-on-base \
+	beam-edge-changed beam-edge-changed-selftest
 
 count-cells: platform
 	mkdir -p build/count

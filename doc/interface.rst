@@ -135,12 +135,22 @@ Bits     Field        Format
 ======== ============ ==================================================================================
 23:0     angle        track angle after the update, signed, 16 fraction bits, beams
 39:24    rate         track rate, bits 23:8 of the stored rate (signed, 8 fraction bits, beams per sweep)
-47:40    beam         predicted beam index, (angle + rate + 2^15) >> 16, modulo 256
+47:40    beam         predicted beam index, (angle + rate + 2^15) >> 16, held at -128 and 127 (from release 1.3)
 53:48    age          sweeps since the axis last accepted a measurement, limited to 63
 54       gate         1 if the axis' second update passed the innovation gate
 55       axis         0 azimuth, 1 elevation
 63:56    user         user number in the sweep
 ======== ============ ==================================================================================
+
+The beam field is the predicted angle (angle plus the stored rate) rounded to the nearest beam, as an 8-bit two's
+complement index into the codebook. The sum s = angle + rate + 2^15 is formed without overflow. The field is 8'h7f
+where s is at least 128 x 2^16, 8'h80 where s is below -128 x 2^16, and bits 23:16 of s otherwise. The rate here is
+the stored rate with all 24 bits, of which the rate field carries the top 16, so a sink that forms the index from the
+two fields can be one beam off where the sum lies near a boundary.
+
+Release 1.2 and earlier take bits 23:16 of s modulo 2^24 without the limit. A track whose sum reaches 128 beams then
+reports 8'h80, the opposite edge (angle 127.6 beams with rate 0 already does), and one whose sum falls below -128
+beams reports 8'h7f. The other fields are the same in both releases.
 
 Closing word
 ~~~~~~~~~~~~

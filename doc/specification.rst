@@ -156,7 +156,10 @@ a ninth of the first innovation, and a user far from angle 0 would then fail the
 The eight products of one update are K0, K1, K0 y, K1 y, K0 R, K1 R, K1 P01' and y^2 (MULTIPLIER_COUNT = 8).
 
 After the second update of an axis the engine forms the report word (interface description, Report stream) from the
-selected context. The beam index is bits 23:16 of the 25-bit sum a + r + 2^15.
+selected context. The beam index is the sum a + r + 2^15, formed in 26 bits so that it cannot overflow, and limited to
+the codebook: 8'h7f where the sum is at least 128 x 2^16, 8'h80 where it is below -128 x 2^16, and bits 23:16 of the
+sum otherwise. This is the function from release 1.3, which ECO beam_edge makes (below). The frozen RTL of release 1.2
+takes bits 23:16 of the sum modulo 2^24 without the limit.
 
 Loop budget
 ~~~~~~~~~~~
@@ -177,7 +180,7 @@ S8       variable shift and limit of K0 and K1
 S9, S10  K0 y, K1 y, K0 R, K1 R, K1 P01'
 S11      corrections added and limited
 S12      innovation gate: compare of y^2 and G, select of every context bit, age
-S13      beam index add
+S13      beam index add, held at the codebook edges from release 1.3
 S14      report word
 S15      context out, report word to the FIFO, track store write data
 ======== ======================================================================================================
@@ -538,6 +541,102 @@ and stopped with DRT-1231 (a pin without an access point) on p11 and p12. The ro
 start at the grid's origin in its first pass and two and five gcells to one side in the next two, so all three sets of
 edges are searched. If the router still stops with DRT-1231, the named pin's net loses its wires too and the route
 starts again, at most four times. A database in which no cell changed keeps its wires and is not routed again.
+
+ECO beam_edge
+-------------
+
+Release 1.3 changes the report word's beam field (interface description, Report stream) by a functional ECO on
+release 1.2's signed-off database. rtl/ and the flow scripts stay exactly as release 1.2 has them, so that make
+rebuilds that database, and the new function exists only as patches in eco/beam_edge/:
+
+=============== ==========================================================================================
+Patch           Change
+=============== ==========================================================================================
+rtl.patch       S13 of pyx_engine_loop: the 26-bit sum and the limit
+model.patch     the reference model's beam index, and its unit tests at both edges
+cases.patch     the vector case beam_edge, and the expected words of the case extremes that the limit changes
+bench.patch     the bench run beam_edge, which checks every word's beam field against angle and rate
+=============== ==========================================================================================
+
+``make beam-edge-source`` copies design.json, rtl, model, tb and tests to build/eco/beam_edge/source, applies the
+patches there without fuzz, and writes the level's design description (build/eco/beam_edge/design.json) from the
+copy. A patch that no longer applies fails the target. The level is signed off by signoff/pyxis_bt_beam_edge.toml,
+which takes the limits, modes, crossings, macros and bumps of pyxis_bt.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The change alters the next state of beam_s13[7:0] and of no other register. ``make beam-edge-changed`` reads both
+levels' RTL as synthesis reads it, pairs the signals by name and lets Yosys's equiv_simple prove each pair equal while
+it assumes the others are. Of 35,689 pairs, 35,681 are proven and the 8 left are the bits of beam_s13. The check fails
+when a level is compared with itself and when one more register is changed (``make beam-edge-changed-selftest``).
+The patched RTL is written so that synthesis maps beam_s13 to plain flip-flops, as before, and keeps every register
+name of release 1.2.
+
+Patch of the cone
+~~~~~~~~~~~~~~~~~
+
+At beam_s13's inputs the frozen cone already forms m = B mod 256, where B = floor((a + r + 2^15) / 2^16) is the
+unlimited beam index and lies between -256 and 256. In release 1.2's database that cone is 139 cells fed from 48
+register outputs. The limit needs only three more bits, the signs of a and r and bit 22 of a:
+
+============== ============== ============================================ =============================================
+Signs of a, r  B              8'h7f where                                  8'h80 where
+============== ============== ============================================ =============================================
+none negative  0 to 256       m[7] = 1 (B = 128 to 255), or m = 0 and      never
+                              a[22] = 1 (B = 256)
+both negative  -256 to 0      never                                        m[7] = 0, except m = 0 with a[22] = 1 (B = 0)
+one negative   -128 to 128    m = 128 and a[22] = 1 (B = 128)              never
+============== ============== ============================================ =============================================
+
+a[22] tells the two values of B that share an m. B = 256 needs a above 2^23 - 2^15, and B = 0 with both signs
+negative needs a above -2^15, so a[22] is 1 in both. B = -256 needs a below -2^23 + 2^15, where a[22] is 0. With one
+sign negative, B = 128 puts a above 2^23 - 2^15 or above -2^15, and B = -128 puts a below 2^15 or below
+-2^23 + 2^15.
+
+The ECO therefore keeps the whole frozen cone and puts the 8-bit limit of eco/beam_edge/beam_edge_patch.sv between
+it and the D pins. Its inputs are the old D nets and the inverting outputs of context_s12's angle bits 23 and 22 and
+rate bit 23. Synthesised alone, it is 17 cells, and the estimate before the run was:
+
+====================== ===========================================================================================
+Item                   Estimate
+====================== ===========================================================================================
+cells added            17 (1 AO21, 1 AO32, 1 INV, 1 NOR2, 1 NOR3, 7 OA21x2, 2 OAI21, 1 OR3, 2 OR4, all LVT)
+cells removed          none, since the old cone still forms m
+cells resized, moved   none
+fillers displaced      about 30, by the new cells' sites
+nets rerouted          about 30: the 17 new nets, the 8 old D nets and the 3 sign and bit 22 nets
+beam_s13 timing        setup slack at SS from 156 to about 40 ps, hold slack at FF from 57 to about 25 ps, before
+                       routing and without the new nets' wires
+====================== ===========================================================================================
+
+Copying the patched netlist's own cone into the database was tried as well. Its 156 cells share 19 with the frozen
+cone, so it would add 133 cells and remove 113.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+eco/beam_edge/eco.tcl runs as the flow variant beam_edge on the ECO stage's 6_final.odb of release 1.2 (``make
+eco-beam-edge``). eco/beam_edge/patch.py reads the database and the patch netlist, names the new cells and nets
+eco_beam_edge_N, and puts each cell into a run of filler sites in a row near its pins, so that only those fillers
+give way. Every other cell stays LOCKED through detailed placement and gets its status back after it. Global routing
+restarts incrementally, and only the nets whose pins changed lose their wires before the router runs. A DRT-1231 stop
+is handled as in the ECO stage. Filler then closes the gaps, and the stage writes the final report and the GDS. No
+flop is added, so the scan chains and the clock tree stay as they are.
+
+The level's own targets, in its [frozen] table and goals:
+
+====================== ===========================================================================================
+Item                   Target
+====================== ===========================================================================================
+pins, pin order        unchanged, so its abstract equals release 1.2's byte for byte
+outline                unchanged
+placement              no cell of release 1.2 moved or removed, except the fillers that the new cells displace
+clock tree             unchanged
+cells added            at most 300
+nets rerouted          at most 1,000
+every other check      passes at the limits of pyxis_bt
+====================== ===========================================================================================
 
 Reduced stack
 -------------

@@ -80,7 +80,7 @@ signoff-check-beam-edge:
 	signoff run $(BEAM_EDGE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-signoff-own-beam-edge:
+signoff-own-beam-edge: beam-edge-changed beam-edge-changed-selftest
 	$(MAKE) -k signoff-own $(BEAM_EDGE_LEVEL) FOUR_STATE_ROOT=$(BEAM_EDGE_SOURCE)
 
 # the level's timing models in views/beam_edge; its abstract is the base level's, in views/
@@ -91,7 +91,6 @@ beam-edge-views-refresh:
 
 # registers whose next state the change alters, from both levels' RTL as synthesis reads it
 # the check must find exactly the eight beam_s13 bits, and must fail when the level is compared with itself
-BEAM_EDGE_CHANGED = u_engine.u_loop.beam_s13
 .PHONY: beam-edge-changed beam-edge-changed-selftest
 beam-edge-changed: $(BEAM_EDGE_DESIGN)
 	$(MAKE) -f flow/platform.mk platform
@@ -100,20 +99,21 @@ beam-edge-changed: $(BEAM_EDGE_DESIGN)
 
 beam-edge-changed-selftest: $(BEAM_EDGE_DESIGN)
 	$(MAKE) -f flow/platform.mk platform
-	! $(call beam_edge_compare,$(shell $(call BENCH_READ," ".join(design["files"]))),\
-		$(shell $(call BENCH_READ," ".join(design["files"]))),changed_selftest)
+	! ( $(call beam_edge_compare,$(shell $(call BENCH_READ," ".join(design["files"]))),\
+		$(shell $(call BENCH_READ," ".join(design["files"]))),changed_selftest) )
 	grep -qx 'CHANGED FAIL: 0 of 8 beam_s13 bits differ, 0 other signals' $(BEAM_EDGE)/changed_selftest.txt
+	mkdir -p $(BEAM_EDGE)/changed_fault
+	sed 's/accept_s13 <= accept_s12;/accept_s13 <= !accept_s12;/' $(BEAM_EDGE_SOURCE)/rtl/pyx_engine_loop.sv \
+		> $(BEAM_EDGE)/changed_fault/pyx_engine_loop.sv
+	! cmp -s $(BEAM_EDGE_SOURCE)/rtl/pyx_engine_loop.sv $(BEAM_EDGE)/changed_fault/pyx_engine_loop.sv
+	! ( $(call beam_edge_compare,$(shell $(call BENCH_READ," ".join(design["files"]))),\
+		$(subst $(BEAM_EDGE_SOURCE)/rtl/pyx_engine_loop.sv,$(BEAM_EDGE)/changed_fault/pyx_engine_loop.sv,\
+		$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BEAM_EDGE_DESIGN)"))["files"]))')),changed_fault) )
+	grep -qx 'CHANGED FAIL: 8 of 8 beam_s13 bits differ, 1 other signals' $(BEAM_EDGE)/changed_fault.txt
 
 define beam_edge_compare
 	CHANGED_LIBERTY=build/platform/asap7_m7/lib/NLDM CHANGED_BASE="$(1)" CHANGED_PATCHED="$(2)" \
 		CHANGED_REPORT=$(BEAM_EDGE)/$(3).status yosys -c eco/beam_edge/changed_registers.tcl \
 		> $(BEAM_EDGE)/$(3).log 2>&1 && \
-	grep -o '\\[^ ]*_base \[[0-9]*\]' $(BEAM_EDGE)/$(3).status | sed 's/^\\//; s/_base \[/[/' | sort -u \
-		> $(BEAM_EDGE)/$(3).signals && \
-	beam=$$(grep -c '^$(BEAM_EDGE_CHANGED)\[[0-7]\]$$' $(BEAM_EDGE)/$(3).signals); \
-	other=$$(grep -vc '^$(BEAM_EDGE_CHANGED)\[[0-7]\]$$' $(BEAM_EDGE)/$(3).signals); \
-	if [ "$$beam" = 8 ] && [ "$$other" = 0 ]; then verdict="CHANGED PASS: the 8 beam_s13 bits differ, no other signal"; \
-	else verdict="CHANGED FAIL: $$beam of 8 beam_s13 bits differ, $$other other signals"; fi; \
-	cat $(BEAM_EDGE)/$(3).signals; echo "$$verdict" | tee $(BEAM_EDGE)/$(3).txt; \
-	test "$${verdict#CHANGED PASS}" != "$$verdict"
+	python3 eco/beam_edge/changed_registers.py $(BEAM_EDGE)/$(3).status $(BEAM_EDGE)/$(3).txt
 endef
