@@ -33,7 +33,19 @@ sched_reset           Three report resets (sink ready, ready from the first cycl
 reset_min             Both resets at their minimum lengths from the start state, then 24 minimum-length resets (core
                       alone, report alone, both) whose start moves by one core_clk cycle over 10 ns, each followed by
                       a check of the next traffic.
+beam_edge             ECO level only (bench.patch and cases.patch). Case beam_edge, 192 words whose sums meet both
+                      codebook edges, with sums of exactly 128 x 2^16 - 1, 128 x 2^16, -128 x 2^16 and one below, and
+                      sums far past both edges. Every word, and each word's beam field against the limit of angle plus
+                      rate taken from the word itself. Prints ``FIGURE beam_edge_boundaries N``, the words at the four
+                      exact boundaries.
 ===================== ===================================================================================================
+
+The level pyxis_bt_beam_edge runs the patched bench, in which the expected words of extremes change as well, on the
+patched RTL. The run beam_edge fails on release 1.2's RTL (``make beam-edge-bench-on-base``, in CI), as does extremes,
+with ``word 2 has beam 80 where angle and rate give 7f``. Sums reach about 192 beams at most in the vector cases, so the
+index's far range (up to 256 beams past the edge) is checked only by the model's unit tests. The beam check in the
+run reads the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the
+sum lies within 2^8 of a boundary. The exact check against the patched model is the word comparison.
 
 Assertions in every run: no transfer on either stream from the second rising edge at which its domain's reset is low,
 and none during the store initialisation. rpt_tvalid and the word hold until taken, except in a report reset.
