@@ -71,8 +71,9 @@ beam-edge-bench-on-base: $(BEAM_EDGE_DESIGN)
 # checks of the level: its views, sign-off and own scripts, as for the base level
 BEAM_EDGE_ODB = $(BEAM_EDGE_RESULTS)/6_final.odb
 BEAM_EDGE_LEVEL = FINAL_RESULTS=$(BEAM_EDGE_RESULTS) VIEWS_DIR=$(CURDIR)/build/views_beam_edge \
-	VIEWS_SIGNOFF=$(CURDIR)/build/signoff/pyxis_bt_beam_edge OWN=build/signoff_own_beam_edge
-.PHONY: beam-edge-bench-on-base signoff-check-beam-edge signoff-own-beam-edge beam-edge-views-refresh
+	VIEWS_SIGNOFF=$(CURDIR)/build/signoff/pyxis_bt_beam_edge OWN=build/signoff_own_beam_edge \
+	VIEWS_REFRESH_NOTE="make beam-edge-views-refresh copies it from build/views_beam_edge into views/beam_edge/"
+.PHONY: beam-edge-bench-on-base signoff-check-beam-edge signoff-own-beam-edge views-beam-edge beam-edge-views-refresh
 
 signoff-check-beam-edge:
 	status=0; \
@@ -82,6 +83,10 @@ signoff-check-beam-edge:
 
 signoff-own-beam-edge: beam-edge-changed beam-edge-changed-selftest
 	$(MAKE) -k signoff-own $(BEAM_EDGE_LEVEL) FOUR_STATE_ROOT=$(BEAM_EDGE_SOURCE)
+
+# hand-off views of the level in build/views_beam_edge
+views-beam-edge:
+	$(MAKE) -j 3 views $(BEAM_EDGE_LEVEL) VIEWS_ODB=$(BEAM_EDGE_ODB)
 
 # the level's timing models in views/beam_edge; its abstract is the base level's, in views/
 beam-edge-views-refresh:
@@ -117,3 +122,35 @@ define beam_edge_compare
 		> $(BEAM_EDGE)/$(3).log 2>&1 && \
 	python3 eco/beam_edge/changed_registers.py $(BEAM_EDGE)/$(3).status $(BEAM_EDGE)/$(3).txt
 endef
+
+# the patch netlist, with its cells' Liberty functions, against the patched RTL's limit over every angle and rate
+# the proof must fail when the angle's sign reaches the patch without inversion
+.PHONY: beam-edge-patch-proof beam-edge-patch-proof-selftest
+beam-edge-patch-proof: $(BEAM_EDGE)/patch.v
+	PATCH_LIBERTY=build/platform/asap7_m7/lib/NLDM PATCH_NETLIST=$(BEAM_EDGE)/patch.v PROOF_INVERT_SIGN=0 \
+		yosys -c eco/beam_edge/patch_proof.tcl > $(BEAM_EDGE)/patch_proof.log 2>&1 || true
+	grep 'SAT proof finished' $(BEAM_EDGE)/patch_proof.log
+	grep -q 'SAT proof finished - no model found: SUCCESS!' $(BEAM_EDGE)/patch_proof.log
+
+beam-edge-patch-proof-selftest: $(BEAM_EDGE)/patch.v
+	! PATCH_LIBERTY=build/platform/asap7_m7/lib/NLDM PATCH_NETLIST=$(BEAM_EDGE)/patch.v PROOF_INVERT_SIGN=1 \
+		yosys -c eco/beam_edge/patch_proof.tcl > $(BEAM_EDGE)/patch_proof_fault.log 2>&1
+	grep 'SAT proof finished' $(BEAM_EDGE)/patch_proof_fault.log
+	grep -q 'SAT proof finished - model found: FAIL!' $(BEAM_EDGE)/patch_proof_fault.log
+
+# the patched model's unit tests, and the patched cases against their generator
+.PHONY: beam-edge-model-test
+beam-edge-model-test: $(BEAM_EDGE_DESIGN)
+	cd $(BEAM_EDGE_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	cd $(BEAM_EDGE_SOURCE) && $(PYTHON) model/make_cases.py --check
+
+# both must fail on a copy whose model rounds half a beam down
+BEAM_EDGE_MODEL_FAULT := $(BEAM_EDGE)/model_fault
+.PHONY: beam-edge-model-test-selftest
+beam-edge-model-test-selftest: $(BEAM_EDGE_DESIGN)
+	rm -rf $(BEAM_EDGE_MODEL_FAULT)
+	cp -r $(BEAM_EDGE_SOURCE) $(BEAM_EDGE_MODEL_FAULT)
+	sed -i 's/^    total = context.angle + context.rate + (1 << 15)$$/& - 1/' $(BEAM_EDGE_MODEL_FAULT)/model/pyxis_bt_model.py
+	! cmp -s $(BEAM_EDGE_SOURCE)/model/pyxis_bt_model.py $(BEAM_EDGE_MODEL_FAULT)/model/pyxis_bt_model.py
+	! ( cd $(BEAM_EDGE_MODEL_FAULT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py )
+	! ( cd $(BEAM_EDGE_MODEL_FAULT) && $(PYTHON) model/make_cases.py --check )
