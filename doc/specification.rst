@@ -570,8 +570,11 @@ The change alters the next state of beam_s13[7:0] and of no other register. ``ma
 levels' RTL as synthesis reads it, pairs the signals by name and lets Yosys's equiv_simple prove each pair equal while
 it assumes the others are. Of 35,689 pairs, 35,681 are proven and the 8 left are the bits of beam_s13. The check fails
 when a level is compared with itself and when one more register is changed (``make beam-edge-changed-selftest``).
-The patched RTL is written so that synthesis maps beam_s13 to plain flip-flops, as before, and keeps every register
-name of release 1.2.
+The patched RTL is written so that synthesis maps beam_s13 to plain flip-flops, as before. Synthesis of the patched
+RTL gives 13,523 flip-flops, as release 1.2's does, but names 45 of them differently: the S15 registers
+writeback_context and writeback_user hold the same bits as report_word, and synthesis keeps the other name of each
+merged pair. The ECO's database keeps release 1.2's names, and sign-off's equivalence check pairs those 45 with the
+new netlist's by function.
 
 Patch of the cone
 ~~~~~~~~~~~~~~~~~

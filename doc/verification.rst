@@ -42,8 +42,8 @@ beam_edge             ECO level only (bench.patch and cases.patch). Case beam_ed
 
 The level pyxis_bt_beam_edge runs the patched bench, in which the expected words of extremes change as well, on the
 patched RTL. The run beam_edge fails on release 1.2's RTL (``make beam-edge-bench-on-base``, in CI), as does extremes,
-with ``word 2 has beam 80 where angle and rate give 7f``. Sums reach about 192 beams at most in the vector cases, so the
-index's far range (up to 256 beams past the edge) is checked only by the model's unit tests. The beam check in the
+with ``word 2 has beam 80 where angle and rate give 7f``. The case extremes drives tracks to the unlimited index's
+ends, 256 and -256 beams, where the 24-bit sum wraps a second time. The beam check in the
 run reads the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the
 sum lies within 2^8 of a boundary. The exact check against the patched model is the word comparison.
 

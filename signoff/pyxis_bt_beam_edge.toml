@@ -15,7 +15,7 @@ gds = "$results/6_final.gds"
 start = "build/flow/results/asap7/pyxis_bt/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
-reason = "the cells of the old beam index cone that the new cone no longer reads are removed, and the fillers on the sites that the new cells take are displaced"
+reason = "the 17 cells of the limit take the sites of these fillers, which are removed; no other start cell is removed or moved, since the limit reads the old cone's output and the old cone stays"
 
 [[goal]]
 figure = "cells_added"

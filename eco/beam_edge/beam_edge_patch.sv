@@ -15,8 +15,8 @@ module beam_edge_patch (
   assign angle_sign = !angle_sign_n;
   assign rate_sign = !rate_sign_n;
 
-  // past an edge the modulo bits wrap, and they are told apart from a sum near the other edge by the signs
-  // and angle bit 22, which is set whenever the sum wraps twice
+  // past an edge the modulo bits wrap. The signs and angle bit 22 tell the unlimited index B = 256 from B = 0 where
+  // neither or both signs are negative, and B = 128 from B = -128 where one is
   assign low_clear = beam_modulo[6:0] == 7'd0 && !angle_bit22_n;
   assign above = (!angle_sign && !rate_sign && (beam_modulo[7] || low_clear)) || (angle_sign != rate_sign && beam_modulo[7] && low_clear);
   assign below = angle_sign && rate_sign && !beam_modulo[7] && !low_clear;
