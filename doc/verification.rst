@@ -33,19 +33,26 @@ sched_reset           Three report resets (sink ready, ready from the first cycl
 reset_min             Both resets at their minimum lengths from the start state, then 24 minimum-length resets (core
                       alone, report alone, both) whose start moves by one core_clk cycle over 10 ns, each followed by
                       a check of the next traffic.
-beam_edge             ECO level only (bench.patch and cases.patch). Case beam_edge, 192 words whose sums meet both
-                      codebook edges, with sums of exactly 128 x 2^16 - 1, 128 x 2^16, -128 x 2^16 and one below, and
-                      sums far past both edges. Every word, and each word's beam field against the limit of angle plus
-                      rate taken from the word itself. Prints ``FIGURE beam_edge_boundaries N``, the words at the four
-                      exact boundaries.
+beam_edge             ECO level only (bench.patch and cases.patch). Case beam_edge, 542 words whose sums meet both
+                      codebook edges, with sums of exactly 128 x 2^16 - 1, 128 x 2^16, -128 x 2^16 and one below,
+                      sums far past both edges, and the unlimited index at 128 and -128 with angle and rate of
+                      opposite signs, for either sign of the angle. Every word, and each word's beam field against the
+                      limit of angle plus rate taken from the word itself. Prints the words of each of these eleven
+                      kinds and ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
 ===================== ===================================================================================================
 
 The level pyxis_bt_beam_edge runs the patched bench, in which the expected words of extremes change as well, on the
 patched RTL. The run beam_edge fails on release 1.2's RTL (``make beam-edge-bench-on-base``, in CI), as does extremes,
-with ``word 2 has beam 80 where angle and rate give 7f``. The case extremes drives tracks to the unlimited index's
-ends, 256 and -256 beams, where the 24-bit sum wraps a second time. The beam check in the
-run reads the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the
-sum lies within 2^8 of a boundary. The exact check against the patched model is the word comparison.
+with ``word 2 has beam 80 where angle and rate give 7f``. The case extremes drives tracks to the unlimited index's ends,
+256 and -256 beams, where the 24-bit sum wraps a second time. With one sign negative, the index 128 and -128 leave the
+same low 8 bits in the sum, and the gate-level patch tells them apart by bit 22 of the angle. Two faulty limits were
+written into a scratch copy of the patched RTL. The one without the term for that case fails the run at word 73, the
+first word with index 128 and a negative rate. The one that takes the angle's sign in place of bit 22 fails only at
+word 541, since only the last two words of the case have index 128 with a negative angle or -128 with a negative rate.
+They need a rate of nearly 128 beams per sweep, which the gate lets in only at S of about 4, so user 0 coasts alone
+for 130 sweeps while P11 grows. Each of those two kinds has one word. The beam check in the run
+reads the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the sum lies
+within 2^8 of a boundary. The exact check against the patched model is the word comparison.
 
 Assertions in every run: no transfer on either stream from the second rising edge at which its domain's reset is low,
 and none during the store initialisation. rpt_tvalid and the word hold until taken, except in a report reset.

@@ -25,6 +25,14 @@ max = 300
 figure = "nets_rerouted"
 max = 1000
 
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # hand-off views of the level; pins and outline are frozen, so the abstract is the base level's
 [[rebuilt]]
 committed = "views/pyxis_bt.lef"

@@ -20,7 +20,7 @@
 +  localparam longint EDGE = 128 * BEAM;
 +  localparam longint FAR_ANGLE = 112 * BEAM;
 +  localparam longint FAR_RATE = 32 * BEAM;
-+  localparam int EDGE_KINDS = 6;
++  localparam int EDGE_KINDS = 11;
  
    // run options
    string test_name = "workload";
@@ -35,7 +35,7 @@
    function automatic void fail(string text);
      $display("BENCH FAIL %s (at %0.3f ns, %0d beats taken, %0d words taken)", text, $realtime, beats_taken,
               received_count);
-@@ -160,6 +169,48 @@
+@@ -160,6 +169,64 @@
      return $sformatf("%h (user %0d axis %0d tlast %0d)", word[63:0], word[63:56], word[55], word[64]);
    endfunction
  
@@ -57,6 +57,8 @@
 +    longint angle;
 +    longint rate;
 +    longint total;
++    longint unlimited_index;
++    bit opposite;
 +    int beam;
 +
 +    angle = {{40{word[23]}}, word[23:0]};
@@ -79,12 +81,26 @@
 +      edge_seen[4]++;
 +    if (angle <= -FAR_ANGLE && rate <= -FAR_RATE)
 +      edge_seen[5]++;
++
++    // opposite signs, where index 128 and -128 share the low 8 bits of the sum
++    unlimited_index = total >>> 16;
++    opposite = (angle < 0 && rate > 0) || (rate < 0 && angle >= 0);
++    if (opposite && unlimited_index == 128 && angle >= 0)
++      edge_seen[6]++;
++    if (opposite && unlimited_index == 128 && angle < 0)
++      edge_seen[7]++;
++    if (opposite && unlimited_index == -128 && angle < 0)
++      edge_seen[8]++;
++    if (opposite && unlimited_index == -128 && angle >= 0)
++      edge_seen[9]++;
++    if (opposite && total == EDGE)
++      edge_seen[10]++;
 +  endfunction
 +
    // case access
  
    function automatic logic [66:0] case_beat(int slot, int index);
-@@ -511,6 +562,8 @@
+@@ -511,6 +578,8 @@
          index = received_count;
          if (index >= expect_length)
            fail($sformatf("unexpected word %0d: %s", index, show(word)));
@@ -93,7 +109,7 @@
          if (word != expect_word[index])
            fail($sformatf("word %0d is %s, expected %s", index, show(word), show(expect_word[index])));
          if (burst_check && index > 0 && received_count > 0 && expect_word[index] != CLOSING_WORD &&
-@@ -755,6 +808,24 @@
+@@ -755,6 +824,26 @@
      $display("FIGURE sweep_cycles %0d", longest);
    endtask
  
@@ -101,7 +117,9 @@
 +    string kind_name [EDGE_KINDS];
 +    int seen;
 +
-+    kind_name = '{"sum 7fffff", "sum 800000", "sum -800000", "sum -800001", "far above", "far below"};
++    kind_name = '{"sum 7fffff", "sum 800000", "sum -800000", "sum -800001", "far above", "far below",
++                  "index 128, rate negative", "index 128, angle negative", "index -128, angle negative",
++                  "index -128, rate negative", "sum 800000, signs differ"};
 +    beam_check = 1'b1;
 +    run_case("beam_edge", 1'b1);
 +    seen = 0;
@@ -118,7 +136,7 @@
    task automatic run_stall();
      int stall_words;
      real stall_ns;
-@@ -1122,6 +1193,7 @@
+@@ -1122,6 +1211,7 @@
      case (test_name)
        "workload": run_workload();
        "config", "malformed", "short", "extremes": run_case(test_name, 1'b1);
