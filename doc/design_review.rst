@@ -121,3 +121,60 @@ S1 to S5
      - The closing word waits for a free entry and counts against the group credit. It is an azimuth word with tlast,
        which a complete sweep never produces.
      - test=core_reset with the FIFO full and the sink stalled at the reset.
+
+E1 to E6, ECO beam_edge
+-----------------------
+
+The ECO beam_edge was reviewed before its run against the requirements, the specification and its section on the
+ECO, by working concrete cases through the patches. A SAT proof of the patch against the patched RTL's limit over
+all 48 bits of angle and rate found the derivation table and the gate-level patch right, and the inverting register
+outputs taken with the right polarity. The rows are the faults found in the tests and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - No vector case had a word with angle and rate of opposite signs and the unlimited index at 128 (angle 127.75
+       beams, rate -0.25 beams, sum exactly 128 x 2^16, field 8'h7f). A patch without its mixed-sign term gives 8'h80
+       there and passed every case.
+     - Case beam_edge reaches index 128 and -128 with opposite signs, for either sign of the angle, as kinds of their
+       own with generator asserts. The patch netlist is proven against the RTL limit.
+     - test=beam_edge (fails on both faulty limits, doc/verification.rst). make beam-edge-patch-proof and its
+       self-test.
+   * - E2
+     - medium
+     - The patched model's unit tests and the patched case check ran nowhere, so a patched model that rounds half a
+       beam down left CI passing.
+     - make beam-edge-model-test runs both in the patched copy, in CI.
+     - make beam-edge-model-test-selftest: both fail on that model.
+   * - E3
+     - low
+     - The [frozen] reason named removed cells of the old cone, which the patch keeps. A removed cell would fail the
+       placement keep.
+     - The reason names only the displaced fillers. Goals of no moved and no resized cell.
+     - signoff run of pyxis_bt_beam_edge, checks frozen and goals.
+   * - E4
+     - low
+     - The specification said that the patched synthesis keeps every register name. It names 45 S15 registers
+       report_word, where release 1.2's netlist has writeback_context and writeback_user.
+     - Specification corrected. The database keeps release 1.2's names.
+     - signoff run of pyxis_bt_beam_edge, check equiv.
+   * - E5
+     - low
+     - Verification said that only the unit tests reach the unlimited index's far range. Case extremes reaches 256
+       and -256 (79 words each).
+     - doc/verification.rst corrected.
+     - test=extremes at the ECO level.
+   * - E6
+     - low
+     - The patch's comment said that angle bit 22 is set whenever the sum wraps twice. At angle = rate = -2^23 it
+       wraps twice and bit 22 is 0.
+     - Comment corrected.
+     - make beam-edge-patch-proof (the logic).
