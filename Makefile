@@ -35,7 +35,8 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
 ci: test ci-place ci-place-faults signoff-early check-floorplan-faults beam-edge-function beam-edge-bench-on-base \
-	beam-edge-changed beam-edge-changed-selftest
+	beam-edge-changed beam-edge-changed-selftest beam-edge-patch-proof beam-edge-patch-proof-selftest \
+	beam-edge-model-test beam-edge-model-test-selftest
 
 count-cells: platform
 	mkdir -p build/count

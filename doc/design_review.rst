@@ -138,7 +138,7 @@ outputs taken with the right polarity. The rows are the faults found in the test
      - Severity
      - Failing case
      - Fix
-     - Covered by
+     - Test or run
    * - E1
      - medium
      - No vector case had a word with angle and rate of opposite signs and the unlimited index at 128 (angle 127.75

@@ -81,7 +81,7 @@ signoff-check-beam-edge:
 	signoff run $(BEAM_EDGE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-signoff-own-beam-edge: beam-edge-changed beam-edge-changed-selftest
+signoff-own-beam-edge: beam-edge-changed beam-edge-changed-selftest beam-edge-patch-proof beam-edge-patch-proof-selftest
 	$(MAKE) -k signoff-own $(BEAM_EDGE_LEVEL) FOUR_STATE_ROOT=$(BEAM_EDGE_SOURCE)
 
 # hand-off views of the level in build/views_beam_edge
