@@ -62,14 +62,24 @@ It runs the model's tests, checks that the committed vector cases match their ge
 `signoff run signoff/pyxis_bt.toml --only lock,design,bench,coverage,mutants`, and runs the project's own checks
 (removal-only platform, the GDS layer check's self-test, the four-state reset check). `make ci` adds the flow through
 global placement with its checks in modes func and shift, the shift check's fault case, `signoff run --early` on the
-placed database in both modes and the floorplan check's fault cases. That is what .ci/run calls.
+placed database in both modes and the floorplan check's fault cases. For ECO beam_edge it also runs
+`signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` on the patched copy, the patched bench on
+release 1.2's RTL (which must fail), the changed-register check, the patch proof and the patched model's tests, each
+with its self-test. That is what .ci/run calls.
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow to global placement, in build/flow |
 | `make final` | the whole flow to 6_final.odb and 6_final.gds: scan chains, clock trees, routing, fill |
 | `make eco` | the timing ECO on the routed database, as the flow variant eco (rerun only when its inputs change) |
-| `make signoff` | the ECO stage, the committed views built again, `signoff run signoff/pyxis_bt.toml` in full, then the project's own checks and the hand-off views and check |
+| `make signoff` | both levels: the ECO stage, the committed views built again, `signoff run signoff/pyxis_bt.toml` in full, the project's own checks and the hand-off views and check; then ECO beam_edge on that database, and the same for `signoff/pyxis_bt_beam_edge.toml` |
+| `make beam-edge-source` | the frozen sources copied to build/eco/beam_edge/source with the patches of eco/beam_edge applied, and the level's design description |
+| `make beam-edge-synth`, `eco-beam-edge` | synthesis of the patched RTL, and ECO beam_edge on the ECO stage's database, as the flow variant beam_edge |
+| `make beam-edge-function` | `signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` |
+| `make beam-edge-bench-on-base` | the patched bench, model and cases on release 1.2's RTL, whose run beam_edge must fail |
+| `make beam-edge-changed`, `beam-edge-patch-proof`, `beam-edge-model-test` | the registers whose next state changes, the patch netlist proven against the patched RTL's limit, the patched model's tests and case check; each has a `-selftest` |
+| `make signoff-check-beam-edge`, `signoff-own-beam-edge`, `views-beam-edge` | the level's sign-off, own checks and hand-off views (build/views_beam_edge) |
+| `make beam-edge-views-refresh` | copies the level's six timing models into views/beam_edge |
 | `make views` | hand-off views in build/views: GDS, netlist, SDC per mode, SPEF per corner, LEF abstract, Liberty for func and shift at SS, TT and FF, and the drop report |
 | `make views-refresh` | copies the abstract and the six timing models into views/, where sign-off holds them to a fresh build |
 | `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on two bad copies |
