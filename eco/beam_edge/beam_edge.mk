@@ -154,3 +154,10 @@ beam-edge-model-test-selftest: $(BEAM_EDGE_DESIGN)
 	! cmp -s $(BEAM_EDGE_SOURCE)/model/pyxis_bt_model.py $(BEAM_EDGE_MODEL_FAULT)/model/pyxis_bt_model.py
 	! ( cd $(BEAM_EDGE_MODEL_FAULT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py )
 	! ( cd $(BEAM_EDGE_MODEL_FAULT) && $(PYTHON) model/make_cases.py --check )
+
+# the level's timing models against release 1.2's, arc by arc
+.PHONY: beam-edge-arcs
+beam-edge-arcs:
+	for lib in views/*.lib; do \
+		$(PYTHON) scripts/compare_liberty.py $$lib build/views_beam_edge/$$(basename $$lib) || exit 1; \
+	done
