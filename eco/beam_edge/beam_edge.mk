@@ -161,3 +161,10 @@ beam-edge-arcs:
 	for lib in views/*.lib; do \
 		$(PYTHON) scripts/compare_liberty.py $$lib build/views_beam_edge/$$(basename $$lib) || exit 1; \
 	done
+
+# picture of the ECO's region, its cells and their nets' wires marked
+.PHONY: beam-edge-picture
+beam-edge-picture:
+	REGION_ODB=$(BEAM_EDGE_ODB) REGION_BOXES=$(BEAM_EDGE)/region.txt REGION_CELLS='eco_beam_edge_*' REGION_MARGIN=4 \
+		openroad -no_init -exit scripts/eco_region_boxes.tcl > $(BEAM_EDGE)/region.log 2>&1
+	$(PYTHON_EXE) scripts/eco_region_picture.py $(BEAM_EDGE)/region.txt $(BEAM_EDGE)/region.png 900
