@@ -158,7 +158,8 @@ outputs taken with the right polarity. The rows are the faults found in the test
      - low
      - The [frozen] reason named removed cells of the old cone, which the patch keeps. A removed cell would fail the
        placement keep.
-     - The reason names only the displaced fillers. Goals of no moved and no resized cell.
+     - The frozen check does not count fill and decap cells as placed cells and fails an except entry that matches no
+       change, so the list is empty and a comment gives the reason. Goals of no removed, moved or resized cell.
      - signoff run of pyxis_bt_beam_edge, checks frozen and goals.
    * - E4
      - low

@@ -621,11 +621,14 @@ Placement and routing
 
 eco/beam_edge/eco.tcl runs as the flow variant beam_edge on the ECO stage's 6_final.odb of release 1.2 (``make
 eco-beam-edge``). eco/beam_edge/patch.py reads the database and the patch netlist, names the new cells and nets
-eco_beam_edge_N, and puts each cell into a run of filler sites in a row near its pins, so that only those fillers
-give way. Every other cell stays LOCKED through detailed placement and gets its status back after it. Global routing
-restarts incrementally, and only the nets whose pins changed lose their wires before the router runs. A DRT-1231 stop
-is handled as in the ECO stage. Filler then closes the gaps, and the stage writes the final report and the GDS. No
-flop is added, so the scan chains and the clock tree stay as they are.
+eco_beam_edge_N, and puts each cell into a run of fill sites in a row near its pins, so that only those fill and decap
+cells give way. Every other cell stays LOCKED through detailed placement and gets its status back after it. Global
+routing restarts incrementally, and only the nets whose pins changed lose their wires before the router runs. The fill
+and decap cells are taken out before routing and put back after it, as in the flow, since the router takes their
+shapes next to the clock trunks' double-spaced wires as violations that it cannot mend. The same gaps then get the same
+cells and names, and the stage lists every fill cell that differs from the start. A DRT-1231 stop is handled as in
+the ECO stage. The stage then writes the final report and the GDS. No flop is added, so the scan chains and the clock
+tree stay as they are.
 
 The level's own targets, in its [frozen] table and goals:
 
@@ -634,9 +637,11 @@ Item                   Target
 ====================== ===========================================================================================
 pins, pin order        unchanged, so its abstract equals release 1.2's byte for byte
 outline                unchanged
-placement              no cell of release 1.2 moved or removed, except the fillers that the new cells displace
+placement              no cell of release 1.2 moved or removed (fill and decap cells are not counted)
 clock tree             unchanged
 cells added            at most 300
+cells removed, moved   none
+and resized
 nets rerouted          at most 1,000
 every other check      passes at the limits of pyxis_bt
 ====================== ===========================================================================================

@@ -8,7 +8,7 @@ BEAM_EDGE_PATCHES := eco/beam_edge/rtl.patch eco/beam_edge/model.patch eco/beam_
 BEAM_EDGE_RESULTS = $(FLOW_WORK)/results/asap7/pyxis_bt/beam_edge
 BEAM_EDGE_LOGS = $(FLOW_WORK)/logs/asap7/pyxis_bt/beam_edge
 BEAM_EDGE_START ?= $(ECO_RESULTS)/6_final.odb
-BEAM_EDGE_CORES ?= 8
+BEAM_EDGE_CORES ?= 12
 
 .PHONY: beam-edge-source beam-edge-synth eco-beam-edge beam-edge-function
 

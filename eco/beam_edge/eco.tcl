@@ -67,6 +67,19 @@ foreach inst [$block getInsts] {
 }
 source $patch_path
 
+# fill cells
+# the router takes fill and decap shapes next to the clock trunks' double-spaced wires as violations that it cannot
+# mend (514 left after 64 passes in the first run), and the flow itself routes before fill. They are taken out here
+# and put back after routing, where the same gaps get the same cells and names
+set start_fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    dict set start_fill [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+  }
+}
+remove_fillers
+
 # the new cells stand on the sites that the patch gives them, and the legaliser may move only them
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -113,16 +126,33 @@ for {set attempt 1} {[catch {tee -variable route_log [list detailed_route \
   set route_log ""
 }
 
-# fill of the sites that the removed cells and displaced fillers left
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# fill, and the fill cells that differ from the start's
+filler_placement $::env(FILL_CELLS)
 global_connect
-set fillers 0
+set end_fill [dict create]
 foreach inst [$block getInsts] {
-  if {[string match ECO_FILLER_* [$inst getName]]} {
-    incr fillers
+  if {[[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    dict set end_fill [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
   }
 }
-puts "eco: [llength $eco_added_cells] cells and $fillers fillers added, [llength $eco_removed_cells] fillers removed"
+set fill_changes 0
+foreach name [lsort [dict keys $start_fill]] {
+  if {![dict exists $end_fill $name]} {
+    puts "eco: fill removed $name [dict get $start_fill $name]"
+    incr fill_changes
+  } elseif {[dict get $end_fill $name] ne [dict get $start_fill $name]} {
+    puts "eco: fill changed $name [dict get $start_fill $name] to [dict get $end_fill $name]"
+    incr fill_changes
+  }
+}
+foreach name [lsort [dict keys $end_fill]] {
+  if {![dict exists $start_fill $name]} {
+    puts "eco: fill added $name [dict get $end_fill $name]"
+    incr fill_changes
+  }
+}
+puts "eco: [llength $eco_added_cells] cells added, [dict size $start_fill] fill cells before and [dict size $end_fill] after, $fill_changes differ"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
