@@ -42,6 +42,7 @@ p16   2c8a33a, ECO stage     final [21]_  +21       0         n/a       +3.6  0 
 t16a  p16's place, gates 16  clock tree   0 [22]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 t16d  p16's place, margin 5  clock tree   0 [23]_   0         n/a       +5    n/a      n/a   n/a       n/a      n/a
 t16d  p16's place, margin 5  global route 0 [23]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
+p17   db016b6, ECO beam_edge final [24]_  +15       0         n/a       +3.8  0        n/a   79,921    84,059   12,816
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -111,6 +112,10 @@ instance count were not taken, and its area is the placer's design area less the
    cells), then global routing with the flow's 10 ps (4 threads, setup +0.020 ps, 1,406 hold cells): 2,887 in all
    against p16's 3,048.
 
+.. [24] ECO beam_edge on the ECO stage's database of the base rebuilt at db016b6 (8 threads), read by signoff run
+   without the GDS checks. The router kept 514 markers over 64 passes, 499 of them the clock trunks' double spacing,
+   and sign-off's checker found none (runs/p17_beam_edge.rst). Cells (synth) are the patched RTL's.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge.
