@@ -19,7 +19,13 @@ models byte for byte, and every sign-off figure equal to run p14's, whose databa
 signed off in a build made at an earlier commit. Release 1.0 (commit 20346b9, run p13) was not signed off: it missed
 hold on one path by 4.95 ps.
 
-The RTL is frozen at commit 07f1217 (see RTL freeze below).
+Release 1.3 is to be ECO beam_edge (specification, ECO beam_edge): the report word's beam index held at the
+codebook's edges, made as a 17-cell patch on release 1.2's routed database, with its own sign-off level
+(signoff/pyxis_bt_beam_edge.toml). It is not released yet. Its function checks pass in CI, and its first layout run
+(p17, runs/p17_beam_edge.rst) passed every sign-off check that it was given, but wrote no GDS, so DRC, LVS, the
+gate-level bench runs and the level's views are still to be run.
+
+The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change is a patch in eco/beam_edge/.
 
 ## Targets and results
 
