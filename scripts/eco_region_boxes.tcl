@@ -28,6 +28,18 @@ proc inside {box} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 
+# fill cells that the stage placed again, if the caller lists them
+set refill [dict create]
+if {[info exists ::env(REGION_REFILL)]} {
+  set names [open $::env(REGION_REFILL)]
+  foreach name [split [read $names] "\n"] {
+    if {$name ne ""} {
+      dict set refill $name 1
+    }
+  }
+  close $names
+}
+
 # cells by kind
 set touched {}
 foreach inst [$block getInsts] {
@@ -44,7 +56,7 @@ foreach inst [$block getInsts] {
         dict set touched [[$iterm getNet] getName] 1
       }
     }
-  } elseif {[string match ECO_FILLER_* $name]} {
+  } elseif {[dict exists $refill $name]} {
     set kind refill
   } elseif {[$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} {
     set kind filler

@@ -165,6 +165,8 @@ beam-edge-arcs:
 # picture of the ECO's region, its cells and their nets' wires marked
 .PHONY: beam-edge-picture
 beam-edge-picture:
+	sed -n 's/^eco: fill \(added\|changed\) \([^ ]*\) .*/\2/p' $(BEAM_EDGE_LOGS)/eco.log > $(BEAM_EDGE)/refill.txt
 	REGION_ODB=$(BEAM_EDGE_ODB) REGION_BOXES=$(BEAM_EDGE)/region.txt REGION_CELLS='eco_beam_edge_*' REGION_MARGIN=4 \
+		REGION_REFILL=$(BEAM_EDGE)/refill.txt \
 		openroad -no_init -exit scripts/eco_region_boxes.tcl > $(BEAM_EDGE)/region.log 2>&1
 	$(PYTHON_EXE) scripts/eco_region_picture.py $(BEAM_EDGE)/region.txt $(BEAM_EDGE)/region.png 900
