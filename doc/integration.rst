@@ -250,3 +250,40 @@ about that wire's capacitance times the driver's slope. In run p12 rpt_tdata[49]
 and its arc was 2.12 ps short at SS. The ECO stage now moves every output buffer more than 3 um from its pin to the
 core edge beside it, and in runs p13 and p14 every clock-to-output arc lies within 1.28 ps. In mode shift both sides hold fewer
 values (278 against 458 in func), because several ports have no clock-to-output path there. Why was not traced.
+
+Release 1.3 (ECO beam_edge)
+---------------------------
+
+ECO beam_edge changes the report word's beam field (interface description, Report stream) and nothing else that the
+ports show. It is made on release 1.2's routed database: 17 cells are added in free sites near the beam index
+registers, no cell is removed or moved, and the scan chains and clock trees stay as they are. ``make views-beam-edge``
+writes the level's views into build/views_beam_edge/.
+
+============================== ========================================================================================
+View                           After the ECO
+============================== ========================================================================================
+pyxis_bt.lef                   kept: the level's abstract equals release 1.2's byte for byte, and sign-off holds it to
+                               views/pyxis_bt.lef
+pins, outline, bumps           kept, with the feed points and the clock pins' latencies
+pyxis_bt.v, pyxis_bt.gds       taken again: the netlist has the 17 cells and their nets, the GDS their layout and wires
+pyxis_bt.MODE.CORNER.lib       taken again, from views/beam_edge/
+pyxis_bt.CORNER.spef, SDC      taken again with the netlist, since they name its nets; the constraints are unchanged
+============================== ========================================================================================
+
+The change lies between two registers of the engine loop, so no port arc passes through it, and no arc appears or
+disappears. The values move all the same, because the router touched 596 nets while it worked round the clock trunks'
+double spacing, clock nets among them (runs/p17_beam_edge.rst). ``make beam-edge-arcs`` compares the level's timing
+models with release 1.2's table by table. On run p18's database:
+
+====== =========================== ====================== =============================================
+Mode   Tables that differ          Largest change         Next largest
+====== =========================== ====================== =============================================
+func   486 to 488 of 776 a corner  2.23 ps, scan_out[4]   1.26 ps, rpt_tvalid clock-to-output at SS
+                                   clock-to-output at SS
+shift  291 to 292 of 452 a corner  1.26 ps, rpt_tvalid    0.91 ps, scan_out[7] clock-to-output at SS
+                                   clock-to-output at SS
+====== =========================== ====================== =============================================
+
+The clock trees' latency arcs move by 0.85 ps at most, and the cell area grows by 1.733 um2. A top level that was
+balanced on release 1.2's models should time the block again with the new ones. The hand-off check of the level
+holds the new models to the level's own netlist and parasitics, as for release 1.2.
