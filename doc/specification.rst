@@ -613,6 +613,12 @@ beam_s13 timing        setup slack at SS from 156 to about 40 ps, hold slack at 
                        routing and without the new nets' wires
 ====================== ===========================================================================================
 
+Runs p17 and p18 (runs/p17_beam_edge.rst) added the 17 cells, removed, resized and moved none, and took the sites of
+28 fill and decap cells. The router touched 596 nets, far more than the estimate, because it kept working round
+markers of the clock trunks' double spacing that it could not clear and that the LEF's rules do not make. Setup slack
+at beam_s13 fell to about 9 ps in the stage's own session and the design's setup slack at sign-off from 21.2 to
+15.2 ps, at SS in mode func.
+
 Copying the patched netlist's own cone into the database was tried as well. Its 156 cells share 19 with the frozen
 cone, so it would add 133 cells and remove 113.
 
