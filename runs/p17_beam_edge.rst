@@ -82,8 +82,73 @@ cells_moved 0 and nets_rerouted 596, most of them nets that the router touched w
 The equivalence check proved the database against the patched RTL's netlist, including the 45 registers that the two
 netlists name differently.
 
+Run p18
+-------
+
+p18 is the committed script run to its end at 12 threads (``make eco-beam-edge``, 58 minutes with the DRT-1231 stop
+and its second attempt, beside sign-off runs). Its routing is p17's: the same counts in every pass, the same stop
+and 514 markers at the end. The fill goes back into the same gaps with the same cells and names, except in the ECO's
+region::
+
+    eco: 17 cells added, 106333 fill cells before and 106340 after, 19 differ
+
+The 19 are 6 fill cells removed and 13 placed in the rows of the new cells, whose gaps the new cells split
+differently, on top of the 28 whose sites the new cells took. runs/p18_beam_edge_region.png shows the region (``make
+beam-edge-picture``): the new cells in red, the fill cells placed again in orange and the new nets' wires.
+
+.. image:: p18_beam_edge_region.png
+   :width: 360
+
+``make signoff-check-beam-edge`` built the level's abstract and six timing models and ran sign-off in full:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 329 s
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  lvs          7 of 7 items passed, 464 s
+    PASS  routing      7 of 7 items passed, 648 s
+    PASS  gatesim      20 of 20 items passed, 731 s
+    PASS  drc          3 of 3 items passed, 822 s
+    PASS  rtl          7 of 7 items passed, 1314 s
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pyxis_bt_beam_edge: run once with --record, and commit it
+    SIGNOFF FAIL pyxis_bt_beam_edge (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+Every check but the record passed. The level had no row in runs/signoff.csv yet. A second sign-off run of the same
+database with ``--record`` wrote it, and the row is committed with this record.
+
+==================================== ================ ================
+Figure                               Release 1.2      p18
+==================================== ================ ================
+setup slack, func SS, TT, FF (ps)    +21.2, +361.8,   +15.2, +361.8,
+                                     +443.5           +443.4
+setup slack, shift SS, TT, FF (ps)   +4,436.4,        +4,436.5,
+                                     +4,569.3,        +4,569.4,
+                                     +4,644.2         +4,644.3
+hold slack, func and shift, SS, TT,  +20.7, +11.8,    +20.8, +11.9,
+FF (ps)                              +3.6             +3.8
+cells added, removed, resized, moved n/a              17, 0, 0, 0
+nets rerouted                        n/a              594
+placed cells, cell area (um2)        84,042, 12,814.2 84,059, 12,816.0
+wire length (um), vias               540,142, 870,337 540,224, 870,707
+router violations (sign-off)         0                0
+DRC beyond the stock markers         0 (65,352)       0 (65,355)
+clock-pin slew, skew, port skew (ps) 41.7, 131.3,     41.7, 131.4,
+                                     26.0             26.1
+static drop, power                   0.80%, 63.6 mW   0.80%, 63.6 mW
+synthesised cells                    79,500           79,921
+==================================== ================ ================
+
+The level's abstract equals release 1.2's byte for byte. The timing models moved by 2.23 ps at most (integration
+notes, Release 1.3). Synthesis of the patched RTL gives 421 more cells than release 1.2's, since it maps the whole
+26-bit sum and limit afresh, while the database keeps the old cone and adds 17.
+
 What was not checked
 --------------------
 
-Neither run wrote a GDS, so DRC, LVS, the gate-level bench runs and the hand-off views of the level were not run on
-them. Release 1.3 needs a complete run of the level and then ``make signoff`` from a clean checkout.
+p17 wrote no GDS, so DRC, LVS, the gate-level bench runs and the level's views were not run on it. The clock markers
+that the router keeps were not cleared, only shown to be the trunk rule's and not the LEF's. The 64 router passes
+that they cost could be cut, but the committed timing models are p18's, so that change waits for the next full run.
+Release 1.3 needs ``make signoff`` from a clean checkout, which was not run.

@@ -21,38 +21,43 @@ hold on one path by 4.95 ps.
 
 Release 1.3 is to be ECO beam_edge (specification, ECO beam_edge): the report word's beam index held at the
 codebook's edges, made as a 17-cell patch on release 1.2's routed database, with its own sign-off level
-(signoff/pyxis_bt_beam_edge.toml). It is not released yet. Its function checks pass in CI, and its first layout run
-(p17, runs/p17_beam_edge.rst) passed every sign-off check that it was given, but wrote no GDS, so DRC, LVS, the
-gate-level bench runs and the level's views are still to be run.
+(signoff/pyxis_bt_beam_edge.toml). It is not released yet. Its function checks pass in CI. On run p18's database
+(runs/p17_beam_edge.rst) every sign-off check of the level passed but the record, whose row for the level was then
+written, and every own script passed. Release 1.3 waits for `make signoff` from a clean checkout at both levels.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change is a patch in eco/beam_edge/.
 
 ## Targets and results
 
-All figures are from `signoff run` in `make signoff` of commit 2c8a33a from an empty build, on the ECO stage's database
-of run p16 (runs/p16_release.rst, runs/signoff.csv), unless a row says otherwise. p14 gave the same figures.
+The column pyxis_bt gives release 1.2's figures, from `signoff run` in `make signoff` of commit 2c8a33a from an empty
+build, on the ECO stage's database of run p16 (runs/p16_release.rst, runs/signoff.csv). p14 gave the same figures, and
+the rebuild of that level in this build, under runs p17 and p18, gave them again. The column pyxis_bt_beam_edge gives
+the ECO level's, from `make signoff-check-beam-edge` and `make signoff-own-beam-edge` on run p18's database
+(runs/p17_beam_edge.rst). Both levels are held to the same limits.
 
-| Target | Goal | Result |
-| --- | --- | --- |
-| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
-| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.5 ps |
-| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
-| Scan shift | 100 MHz | met, +4,436.4 ps (shift, SS) |
-| Hold | met in every mode and corner | met: +20.7 ps SS, +11.8 ps TT, +3.6 ps FF, the same in both modes |
-| Clock-pin slew | 60 ps at TT | 41.7 ps |
-| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.0 ps, 14.8 ps |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) |
-| Placed instances | about 50,000 planned | 84,042 placed cells |
-| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,042 instances, make signoff-own) |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all |
-| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.80% (5.60 mV) at 63.6 mW |
-| Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) |
-| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers |
-| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass |
+| Target | Goal | pyxis_bt (p16) | pyxis_bt_beam_edge (p18) |
+| --- | --- | --- | --- |
+| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
+| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.5 ps | met, +15.2 ps; TT +361.8 ps, FF +443.4 ps |
+| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
+| Scan shift | 100 MHz | met, +4,436.4 ps (shift, SS) | met, +4,436.5 ps |
+| Hold | met in every mode and corner | met: +20.7 ps SS, +11.8 ps TT, +3.6 ps FF, the same in both modes | met: +20.8, +11.9, +3.8 ps |
+| Clock-pin slew | 60 ps at TT | 41.7 ps | 41.7 ps |
+| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 281.6 ps; every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.0 ps, 14.8 ps | 26.1 ps at worst |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) | 79,921 |
+| Placed instances | about 50,000 planned | 84,042 placed cells | 84,059 |
+| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um | the same; abstract equal byte for byte |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 62.3% |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,042 instances, make signoff-own) | 1.10% (923 of 84,059) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all | unchanged; chain flush passes |
+| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.80% (5.60 mV) at 63.6 mW | VDD 0.78%, VSS 0.80% at 63.6 mW |
+| Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) | 63.6 mW (estimate) |
+| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions | pass, with the run beam_edge; lines and branches 100% |
+| ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | n/a | 17 added, 0 removed, moved or resized; 594 nets rerouted |
+| Frozen items | pins, pin order, outline, placement, clock tree unchanged | n/a | no change in any |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass | 30 checks pass; the record failed for want of the level's row in runs/signoff.csv, which a `--record` run then wrote; not yet from a clean checkout |
 
 ## Build and test
 
