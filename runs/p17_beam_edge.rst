@@ -117,7 +117,15 @@ beam-edge-picture``): the new cells in red, the fill cells placed again in orang
     SIGNOFF FAIL pyxis_bt_beam_edge (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
 Every check but the record passed. The level had no row in runs/signoff.csv yet. A second sign-off run of the same
-database with ``--record`` wrote it, and the row is committed with this record.
+database with ``--record`` wrote it (15 figures), and the row is committed with this record::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pyxis_bt_beam_edge: 30 passed; not applicable: antenna, levels, faults, record
+
+``make -k signoff-own-beam-edge`` then passed on the same database: the changed-register check and the patch proof
+with their self-tests, the four-state check on the patched RTL, the SLVT share (923 of 84,059 instances, 1.10%), the
+chain flush through all eight chains, the floorplan check, the GDS layer check, and the hand-off check of the level's
+views (every value within 1.23 ps), each with its self-test.
 
 ==================================== ================ ================
 Figure                               Release 1.2      p18

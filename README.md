@@ -57,7 +57,7 @@ the ECO level's, from `make signoff-check-beam-edge` and `make signoff-own-beam-
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions | pass, with the run beam_edge; lines and branches 100% |
 | ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | n/a | 17 added, 0 removed, moved or resized; 594 nets rerouted |
 | Frozen items | pins, pin order, outline, placement, clock tree unchanged | n/a | no change in any |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass | 30 checks pass; the record failed for want of the level's row in runs/signoff.csv, which a `--record` run then wrote; not yet from a clean checkout |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass | 30 checks pass but the record, for want of the level's row; a `--record` run then wrote it and gave SIGNOFF PASS (30 pass, record not applicable); not yet from a clean checkout |
 
 ## Build and test
 
