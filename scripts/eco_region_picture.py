@@ -1,7 +1,8 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture_view import save_picture
 
 KINDS = [
     ("filler", 0xf4f4f4, 0xd8d8d8, "filler, tap, decap"),
@@ -33,7 +34,7 @@ def main(boxes_path, png_path, width):
 
     def layer(fill, frame, line=1, dither=0):
         index = layout.layer(len(styles) + 1, 0)
-        styles.append((index, fill, frame, line, dither))
+        styles.append((index, fill, frame, dither, line))
         return top.shapes(index)
 
     label_layer = layout.layer(100, 0)
@@ -76,33 +77,9 @@ def main(boxes_path, png_path, width):
     layer(0x000000, 0x000000).insert(db.DBox(window.left, y - 0.08, window.left + 5, y + 0.08))
     label("5 um", window.left + 5.4, y)
 
-    styles.append((label_layer, 0xffffff, 0xffffff, 1, 0))
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("cell-box-visible", "false")
-    view.set_config("text-font", "2")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-color", "#000000")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview_index = index
-    view.clear_layers()
-    for layer_index, fill, frame, line, dither in styles:
-        properties = lay.LayerPropertiesNode()
-        info = layout.get_info(layer_index)
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
+    styles.append((label_layer, 0xffffff, 0xffffff, 0, 1))
     frame = db.DBox(window.left - 0.5, window.bottom - 0.8 * rows - 0.6, window.right + 0.5, window.top + 0.5)
-    view.zoom_box(frame)
-    view.save_image_with_options(png_path, width, int(width * frame.height() / frame.width()), 1, 2, 0.5, db.DBox(),
-                                 False)
+    save_picture(layout, styles, frame, png_path, width)
 
 
 if __name__ == "__main__":

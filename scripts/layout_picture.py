@@ -4,7 +4,8 @@ import sys
 
 import numpy as np
 import klayout.db as db
-import klayout.lay as lay
+
+from picture_view import save_picture
 
 TILE = 1.0
 DENSITY_STEPS = [0.05, 0.3, 0.5, 0.7]
@@ -170,33 +171,8 @@ def main(boxes_path, png_path, width):
     # text takes the global text colour, and a white frame hides the origin dot
     styles.append((label_layer, 0xffffff, 0xffffff, 0, 1))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("cell-box-visible", "false")
-    view.set_config("text-font", "2")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-color", "#000000")
-    view.set_config("text-lazy-rendering", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview_index = index
-    view.clear_layers()
-    for layer_index, fill, frame, dither, line in styles:
-        properties = lay.LayerPropertiesNode()
-        info = layout.get_info(layer_index)
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = dither
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-
     frame = db.DBox(die.left - 12, die.bottom - 39, die.right + 12, die.top + 4)
-    view.zoom_box(frame)
-    height = int(width * frame.height() / frame.width())
-    view.save_image_with_options(png_path, width, height, 1, 2, 0.5, db.DBox(), False)
+    save_picture(layout, styles, frame, png_path, width)
 
 
 if __name__ == "__main__":
