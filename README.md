@@ -77,7 +77,7 @@ placed database in both modes and the floorplan check's fault cases. For ECO bea
 `signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` on the patched copy, the patched bench on
 release 1.2's RTL (which must fail), the changed-register check, the patch proof and the patched model's tests, each
 with its self-test. That is what .ci/run calls. From a clean checkout of commit 836b41b with an empty HOME and 8
-threads it took 959 s, of which the ECO level's checks took about 2 minutes.
+threads it took 959 s.
 
 | Target | What it does |
 | --- | --- |
