@@ -614,7 +614,7 @@ beam_s13 timing        setup slack at SS from 156 to about 40 ps, hold slack at 
 ====================== ===========================================================================================
 
 Runs p17 and p18 (runs/p17_beam_edge.rst) added the 17 cells, removed, resized and moved none, and took the sites of
-28 fill and decap cells. The router touched 596 nets, far more than the estimate, because it kept working round
+28 fill and decap cells. The router touched 596 and 594 nets, far more than the estimate, because it kept working round
 markers of the clock trunks' double spacing that it could not clear and that the LEF's rules do not make. Setup slack
 at beam_s13 fell to about 9 ps in the stage's own session and the design's setup slack at sign-off from 21.2 to
 15.2 ps, at SS in mode func.
@@ -630,9 +630,8 @@ eco-beam-edge``). eco/beam_edge/patch.py reads the database and the patch netlis
 eco_beam_edge_N, and puts each cell into a run of fill sites in a row near its pins, so that only those fill and decap
 cells give way. Every other cell stays LOCKED through detailed placement and gets its status back after it. Global
 routing restarts incrementally, and only the nets whose pins changed lose their wires before the router runs. The fill
-and decap cells are taken out before routing and put back after it, as in the flow, since the router takes their
-shapes next to the clock trunks' double-spaced wires as violations that it cannot mend. The same gaps then get the same
-cells and names, and the stage lists every fill cell that differs from the start. A DRT-1231 stop is handled as in
+and decap cells are taken out before routing and put back after it, as in the flow and the ECO stage. The same gaps
+then get the same cells and names, and the stage lists every fill cell that differs from the start. A DRT-1231 stop is handled as in
 the ECO stage. The stage then writes the final report and the GDS. No flop is added, so the scan chains and the clock
 tree stay as they are.
 

@@ -68,9 +68,8 @@ foreach inst [$block getInsts] {
 source $patch_path
 
 # fill cells
-# the router takes fill and decap shapes next to the clock trunks' double-spaced wires as violations that it cannot
-# mend (514 left after 64 passes in the first run), and the flow itself routes before fill. They are taken out here
-# and put back after routing, where the same gaps get the same cells and names
+# taken out before routing, as the flow and the eco stage route without them, and put back after it, where the same
+# gaps get the same cells and names
 set start_fill [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
