@@ -43,6 +43,7 @@ t16a  p16's place, gates 16  clock tree   0 [22]_   0         n/a       +10   n/
 t16d  p16's place, margin 5  clock tree   0 [23]_   0         n/a       +5    n/a      n/a   n/a       n/a      n/a
 t16d  p16's place, margin 5  global route 0 [23]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 p17   db016b6, ECO beam_edge final [24]_  +15       0         n/a       +3.8  0        n/a   79,921    84,059   12,816
+p18   3482f9d, ECO beam_edge final [25]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -115,6 +116,9 @@ instance count were not taken, and its area is the placer's design area less the
 .. [24] ECO beam_edge on the ECO stage's database of the base rebuilt at db016b6 (8 threads), read by signoff run
    without the GDS checks. The router kept 514 markers over 64 passes, 499 of them the clock trunks' double spacing,
    and sign-off's checker found none (runs/p17_beam_edge.rst). Cells (synth) are the patched RTL's.
+
+.. [25] p17 with the fill taken out before routing (12 threads), to its GDS: the same router passes and markers, and
+   signoff run of the level passes every check but the record, whose row a --record run then wrote (SIGNOFF PASS).
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
