@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Pyxis-BT is commit 602fd9a. It is release 1.2 with ECO beam_edge (specification, ECO beam_edge): the
+report word's beam index is held at the codebook's edges, by a 17-cell patch on release 1.2's routed database. The
+frozen RTL, flow and ECO stage are those of release 1.2, so ``make signoff`` still builds and signs off release 1.2's
+database, and then the ECO level on it.
+
+``make signoff FLOW_CORES=11`` in a clean checkout of 602fd9a with build/ empty (run p19) ends SIGNOFF PASS at both
+levels with nothing pending, every own script passes at both, and ``signoff run --release`` on the same build passes
+at both::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pyxis_bt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 356 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pyxis_bt_beam_edge: 31 passed; not applicable: antenna, levels, faults
+
+================================ ===================================================================================
+Item                             Where
+================================ ===================================================================================
+RTL, frozen at commit 07f1217    rtl/; the ECO's change is eco/beam_edge/rtl.patch, applied to a copy under build/
+testbench, model and cases       tb/, model/, tests/cases/; the ECO's changes are patches in eco/beam_edge/
+ECO script and its checks        eco/beam_edge/ (make eco-beam-edge and the beam-edge targets)
+sign-off configurations          signoff/pyxis_bt.toml and signoff/pyxis_bt_beam_edge.toml (signoff/pending is
+                                 empty)
+abstract                         views/pyxis_bt.lef, the same for both levels
+timing models                    views/pyxis_bt.MODE.CORNER.lib (release 1.2) and views/beam_edge/ (release 1.3)
+GDS, netlist, SPEF, SDC, drop    make views-beam-edge writes them into build/views_beam_edge/ (never committed)
+report
+integration notes                doc/integration.rst, section Release 1.3 (ECO beam_edge)
+================================ ===================================================================================
+
+The ECO added 17 cells and removed, moved or resized none, rerouted 594 nets and left pins, pin order, outline,
+placement and the clock tree unchanged. Setup slack at SS in mode func went from +21.2 to +15.2 ps, hold at FF from
++3.6 to +3.8 ps. runs/p19_release.rst gives every mode and corner, and runs/p17_beam_edge.rst the ECO's own runs.
+Every figure that rests on the memories' typical-only views, derated by 10%, is an estimate (doc/integration.rst).
+
+Known faults of this release: its shift-mode timing models lack the arcs of every register behind a clock gate
+(scan_in's setup and hold, seven of the eight scan_out and every rpt_tdata and rpt_tlast clock-to-output arc),
+because OpenSTA clocks no register behind an ICG cell whose SE is held high. The same holds for releases 1.0 to
+1.2. The views and the hand-off check were mended after this release (doc/integration.rst, Hand-off check), which
+leaves the func models unchanged. The open items of release 1.2 stand.
+
 Release 1.2
 -----------
 

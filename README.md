@@ -12,30 +12,31 @@ Routed block of run p14 after its ECO stage (scripts/layout_picture.py on its fi
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
-Release 1.2 is commit 2c8a33a (doc/release.rst). `make signoff` in a clean checkout of it with build/ empty (run p16)
-ends **SIGNOFF PASS** (29 checks pass, none open, signoff/pending empty), every script of the project's own passes,
-and `signoff run --release` on the same build passes as well. The rebuild gave the committed abstract and timing
-models byte for byte, and every sign-off figure equal to run p14's, whose database release 1.1 (commit 6b859ca) had
-signed off in a build made at an earlier commit. Release 1.0 (commit 20346b9, run p13) was not signed off: it missed
-hold on one path by 4.95 ps.
+Release 1.3 is commit 602fd9a (doc/release.rst). It is release 1.2 with ECO beam_edge (specification, ECO
+beam_edge): the report word's beam index held at the codebook's edges, made as a 17-cell patch on release 1.2's
+routed database, with its own sign-off level (signoff/pyxis_bt_beam_edge.toml). `make signoff` in a clean checkout of
+it with build/ empty (run p19, 3 h at 11 threads) builds both levels and ends **SIGNOFF PASS** at each (30 checks pass
+at pyxis_bt, 31 at pyxis_bt_beam_edge, none open, signoff/pending empty, the record compared at both), every script of
+the project's own passes at both, and `signoff run --release` on the same build passes at both. Both final databases
+and all committed views came out as in runs p16 and p18.
 
-Release 1.3 is to be ECO beam_edge (specification, ECO beam_edge): the report word's beam index held at the
-codebook's edges, made as a 17-cell patch on release 1.2's routed database, with its own sign-off level
-(signoff/pyxis_bt_beam_edge.toml). It is not released yet. Its function checks pass in CI. On run p18's database
-(runs/p17_beam_edge.rst) every sign-off check of the level passed but the record, whose row for the level was then
-written, and every own script passed. Release 1.3 waits for `make signoff` from a clean checkout at both levels.
+Release 1.2 (commit 2c8a33a, run p16) was signed off the same way at the base level, and release 1.1 (commit
+6b859ca) from a build made at an earlier commit. Release 1.0 (commit 20346b9, run p13) was not signed off: it missed hold on one path by 4.95 ps.
+
+The shift-mode timing models of every release up to 1.3 lack the arcs of registers behind clock gates (scan_in,
+scan_out, rpt_tdata and rpt_tlast). The commit after release 1.3 mends the views and the hand-off check and carries
+the mended models for both levels, which have not yet been through a release run (see Open).
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change is a patch in eco/beam_edge/.
 
 ## Targets and results
 
-The column pyxis_bt gives release 1.2's figures, from `signoff run` in `make signoff` of commit 2c8a33a from an empty
-build, on the ECO stage's database of run p16 (runs/p16_release.rst, runs/signoff.csv). p14 gave the same figures, and
-the rebuild of that level in this build, under runs p17 and p18, gave them again. The column pyxis_bt_beam_edge gives
-the ECO level's, from `make signoff-check-beam-edge` and `make signoff-own-beam-edge` on run p18's database
-(runs/p17_beam_edge.rst). Both levels are held to the same limits.
+Both columns come from `make signoff` of commit 602fd9a from an empty build (run p19, runs/p19_release.rst,
+runs/signoff.csv): pyxis_bt on the ECO stage's database, which is release 1.2's, and pyxis_bt_beam_edge on ECO
+beam_edge's database, which is release 1.3's. Runs p14 and p16 gave the same figures at the base level, and p18 at
+the ECO level. Both levels are held to the same limits.
 
-| Target | Goal | pyxis_bt (p16) | pyxis_bt_beam_edge (p18) |
+| Target | Goal | pyxis_bt (p19, release 1.2's database) | pyxis_bt_beam_edge (p19, release 1.3) |
 | --- | --- | --- | --- |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
 | core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.5 ps | met, +15.2 ps; TT +361.8 ps, FF +443.4 ps |
@@ -57,7 +58,7 @@ the ECO level's, from `make signoff-check-beam-edge` and `make signoff-own-beam-
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions | pass, with the run beam_edge; lines and branches 100% |
 | ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | n/a | 17 added, 0 removed, moved or resized; 594 nets rerouted |
 | Frozen items | pins, pin order, outline, placement, clock tree unchanged | n/a | no change in any |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass and none is open (record not applicable in the run that writes it); `--release` SIGNOFF PASS, 30 pass | 30 checks pass but the record, for want of the level's row; a `--record` run then wrote it and gave SIGNOFF PASS (30 pass, record not applicable); not yet from a clean checkout |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS |
 
 ## Build and test
 
@@ -94,7 +95,7 @@ threads it took 959 s.
 | `make beam-edge-views-refresh` | copies the level's six timing models into views/beam_edge |
 | `make views` | hand-off views in build/views: GDS, netlist, SDC per mode, SPEF per corner, LEF abstract, Liberty for func and shift at SS, TT and FF, and the drop report |
 | `make views-refresh` | copies the abstract and the six timing models into views/, where sign-off holds them to a fresh build |
-| `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on two bad copies |
+| `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on three bad inputs |
 | `make ci-place` | the CI checks on the placed database and the floorplan check |
 | `make ci-place-faults` | the shift check on constraints that give scan_in no budget, which must fail |
 | `make bench` | every bench run in Verilator, with a summary |
@@ -142,4 +143,13 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
+* The shift-mode timing models of releases 1.0 to 1.3 lack 88 arcs each, those of registers behind a clock gate:
+  OpenSTA passes no edge through an ICG cell whose SE is held high, and the hand-off check compared both sides
+  without them. The views now hold the gates' SE low in their sessions, and the check fails on any unconstrained
+  endpoint (doc/integration.rst, Hand-off check). The mended models in views/ and views/beam_edge/ were written from
+  run p19's two databases, and their func models came out byte for byte as before. No `make signoff` has yet run
+  with them, so no release carries them.
+* Worst hold at FF is +3.6 ps at the base level and +3.8 ps at the ECO level. The sign-off command's notes report
+  hold inside a block reading 4 to 6 ps worse in flat timing of its top level. No flat timing with a top level was
+  run here (doc/integration.rst, Hold inside the block at the top level).
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
