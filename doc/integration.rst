@@ -128,7 +128,9 @@ The block has eight scan chains from scan_in[i] to scan_out[i], all on the south
 1,688, 13,506 in all. Every scan flop shifts on the rising edge and inverts the shifted bit, so a chain of odd length
 returns its input inverted. Chain 7 ends with the 89 sched_clk flops behind one lockup latch, transparent while
 core_clk is low, and no other chain passes between the clocks. scan_en selects shift when high and must be held low in
-functional operation. In shift it is timed like every other port, with 4 ns of the 10 ns period outside the block.
+functional operation. scan_in and scan_out are timed in mode shift like every other port, with 4 ns of the 10 ns
+period outside the block. scan_en is held by case analysis in both modes, so it has no arc in the timing models, and
+the top level must settle it well before the first shift or capture edge.
 Each scan_in drives a buffer beside its pin, and each scan_out is driven by one. Both resets must be held inactive
 while shifting.
 
@@ -162,9 +164,10 @@ Liberty read with them.
 The abstract and the six timing models are also kept in views/, so that the top level can take them from a
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
-the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The copies in views/
-are those of run p14's ECO stage database, the database of release 1.1. Run p16, a clean rebuild of release 1.2,
-wrote them again byte for byte.
+the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The abstract and the
+func models in views/ are those of run p14's ECO stage database, the database of releases 1.1 and 1.2, and the clean
+rebuilds p16 and p19 wrote them again byte for byte. The shift models in views/, and those of the ECO level in
+views/beam_edge/, were written again from run p19's databases with the clock gates' case (see Hand-off check).
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts
@@ -175,10 +178,24 @@ outputs.
 The timing models are written by write_timing_model, which sets the port delays, port loads and derates of the
 constraints aside. Its sessions read a copy of the mode's constraints without set_driving_cell (build/views/undriven/),
 because the tool would otherwise add the clock port's driver to every arc, and the top level applies its own
-drivers. The setup and hold arcs are single values for ideal input edges, the clock-to-output arcs are tables over
-the output load, and each clock carries the minimum and maximum delay of its tree. The models carry no on-chip
+drivers. The same copy holds the SE pin of every clock gate low. OpenSTA passes no edge through an ICG cell whose SE
+is held high, so with scan_en high alone every register behind a gate would be unclocked in mode shift, and the
+shift models would lack the arcs of scan_in, scan_out and rpt_tdata. With SE low the gate passes the clock as it does
+in shift, and the func models do not change, since scan_en already holds SE low there. The setup and hold arcs are
+single values for ideal input edges, the clock-to-output arcs are tables over the output load, and each clock carries
+the minimum and maximum delay of its tree. The models carry no on-chip
 variation derate, so the top level applies its own. The bounds on the clock crossings lie inside the block and do
 not appear in them.
+
+Hold inside the block at the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's worst hold slack at the FF corner is +3.6 ps in release 1.2 and +3.8 ps at the ECO level of release 1.3
+(runs p16 and p18, sign-off's own figures). The sign-off command's notes on closing (``signoff help closing``, asap7
+at 20,000 cells and more) report a case in which hold inside a block read 4 to 6 ps worse in flat timing of its top
+level than in the block alone. If that holds here, flat timing of the chip can show hold misses of up to about 2 ps
+on the block's own FF paths, which the block's sign-off does not see. No flat timing of a top level with this block
+has been run here, and the block keeps no margin for it.
 
 Estimates
 ~~~~~~~~~
@@ -226,11 +243,14 @@ edges, no derate and 5 fF on every output. For each input and clock it takes the
 registers that the input reaches (the data delay less the clock's delay to the register, plus the register's own
 setup or hold time). For each output and clock it takes the latest arrival. Every value, rise and fall, must lie
 within 2 ps of the model's arc, whose clock-to-output table is interpolated at 5 fF. An arc that only one side has
-fails too. ``make check-handoff-selftest`` shows that the check fails on a copy of the abstract with rpt_tvalid moved
-to the west edge, and on a copy of the func ss model with the setup arc of meas_tvalid 10 ps longer.
+fails too, and so does any endpoint that OpenSTA leaves unconstrained, since its arcs would be missing on both sides.
+``make check-handoff-selftest`` shows that the check fails on a copy of the abstract with rpt_tvalid moved to the west
+edge, on a copy of the func ss model with the setup arc of meas_tvalid 10 ps longer, and on the shift constraints
+without the clock gates' case (21,619 unconstrained endpoints at SS).
 
-On runs p14 and p16 (the ECO stage's databases of releases 1.1 and 1.2) both parts pass: 156 signal pins on their own edges and equal
-to the netlist's ports, VDD and VSS on M7, no pin above M7, and every value within 2 ps in every session.
+On run p19's two databases (releases 1.2 and 1.3) both parts pass with the clock gates' case: 156 signal pins on
+their own edges and equal to the netlist's ports, VDD and VSS on M7, no pin above M7, and every value within 2 ps in
+every session. The two levels give the same counts and worst differences.
 
 ====== ====== ========= ================= ==================================================================
 Mode   Corner Values    Worst difference  Where
@@ -238,9 +258,9 @@ Mode   Corner Values    Worst difference  Where
 func   ss     458       1.23 ps           scan_out[1] clock-to-output
 func   tt     458       0.89 ps           scan_out[1] clock-to-output
 func   ff     458       0.73 ps           scan_out[1] clock-to-output
-shift  ss     278       0.85 ps           scan_out[7] clock-to-output
-shift  tt     278       0.62 ps           scan_out[7] clock-to-output
-shift  ff     278       0.54 ps           meas_tready clock-to-output
+shift  ss     454       1.23 ps           scan_out[1] clock-to-output
+shift  tt     454       0.89 ps           scan_out[1] clock-to-output
+shift  ff     454       0.73 ps           scan_out[1] clock-to-output
 ====== ====== ========= ================= ==================================================================
 
 The setup and hold arcs agree exactly, since both sides time the same netlist and parasitics. The clock-to-output
@@ -248,8 +268,13 @@ tables do not quite. write_timing_model reads the driver's own table at the load
 inside the block between the output buffer and the pin drops out of every point of the table, and the arc is short by
 about that wire's capacitance times the driver's slope. In run p12 rpt_tdata[49]'s buffer stood 6.3 um from its pin
 and its arc was 2.12 ps short at SS. The ECO stage now moves every output buffer more than 3 um from its pin to the
-core edge beside it, and in runs p13 and p14 every clock-to-output arc lies within 1.28 ps. In mode shift both sides hold fewer
-values (278 against 458 in func), because several ports have no clock-to-output path there. Why was not traced.
+core edge beside it, and in runs p13 and p14 every clock-to-output arc lies within 1.28 ps. Mode shift has four values
+fewer than func, because both resets are held inactive there and have no setup arc.
+
+Up to release 1.3 the shift models were written without the clock gates' case. OpenSTA then left 21,619 endpoints
+unconstrained in mode shift, and both the models and the check held only 278 values a session. The 88 arcs that were
+missing from each shift model are scan_in's setup and hold (16), seven of the eight scan_out clock-to-output arcs and
+all 65 of rpt_tdata and rpt_tlast. The func models are the same with or without the case, byte for byte.
 
 Release 1.3 (ECO beam_edge)
 ---------------------------
@@ -271,16 +296,16 @@ pyxis_bt.CORNER.spef, SDC      taken again with the netlist, since they name its
 ============================== ========================================================================================
 
 The change lies between two registers of the engine loop, so no port arc passes through it, and no arc appears or
-disappears. The values move all the same, because the router touched 596 nets while it worked round the clock trunks'
+disappears. The values move all the same, because the router touched 594 nets while it worked round the clock trunks'
 double spacing, clock nets among them (runs/p17_beam_edge.rst). ``make beam-edge-arcs`` compares the level's timing
-models with release 1.2's table by table. On run p18's database:
+models with release 1.2's table by table. On the models written from run p19's two databases:
 
 ====== =========================== ====================== =============================================
 Mode   Tables that differ          Largest change         Next largest
 ====== =========================== ====================== =============================================
 func   486 to 488 of 776 a corner  2.23 ps, scan_out[4]   1.26 ps, rpt_tvalid clock-to-output at SS
                                    clock-to-output at SS
-shift  291 to 292 of 452 a corner  1.26 ps, rpt_tvalid    0.91 ps, scan_out[7] clock-to-output at SS
+shift  482 to 484 of 772 a corner  2.23 ps, scan_out[4]   1.26 ps, rpt_tvalid clock-to-output at SS
                                    clock-to-output at SS
 ====== =========================== ====================== =============================================
 

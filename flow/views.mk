@@ -97,9 +97,11 @@ $(VIEWS_OUT)/pyxis_bt.%.sdc: $(VIEWS_OUT)/pyxis_bt.ss.spef $(VIEWS_ROOT)/constra
 # constraints without drivers
 # write_timing_model would count the clock port's driver into every arc, so the models and their check read a
 # copy of each mode's constraints without set_driving_cell, and the top level applies its own drivers
-$(VIEWS_OUT)/undriven/%.sdc: $(VIEWS_ROOT)/constraints/%.sdc
+# the copy also holds the clock gates' SE low, since OpenSTA clocks no register behind a gate whose SE is high
+$(VIEWS_OUT)/undriven/%.sdc: $(VIEWS_ROOT)/constraints/%.sdc $(VIEWS_SCRIPTS)/clock_gates.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	cat $(VIEWS_SCRIPTS)/clock_gates.sdc >> $@
 	@! grep -n set_driving_cell $@ || { echo "error: a set_driving_cell in $@ was not removed"; rm -f $@; exit 1; }
 
 # abstract
@@ -158,6 +160,7 @@ VIEWS_CHECK := $(VIEWS_OUT)/check
 HANDOFF_LEF ?= $(VIEWS_OUT)/pyxis_bt.lef
 HANDOFF_LIBERTY_DIR ?= $(VIEWS_OUT)
 HANDOFF_MODES ?= $(VIEWS_MODES)
+HANDOFF_SDC_DIR ?= $(VIEWS_OUT)/undriven
 HANDOFF_CORNERS ?= $(VIEWS_CORNERS)
 
 check-handoff: check-handoff-pins check-handoff-timing
@@ -179,6 +182,7 @@ check-handoff-timing: $(VIEWS_OUT)/pyxis_bt.v $(foreach corner,$(HANDOFF_CORNERS
 		log=$(VIEWS_CHECK)/timing.$$mode.$$corner.log; \
 		$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk check-handoff-session HANDOFF_MODE=$$mode \
 			HANDOFF_CORNER=$$corner VIEWS_DIR=$(VIEWS_OUT) HANDOFF_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) \
+			HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 			VIEWS_THREADS=$(VIEWS_THREADS) > $$log 2>&1; \
 		grep -E '^(FAIL|TIMING)' $$log; \
 		grep -q "^TIMING PASS $$mode $$corner" $$log || status=1; \
@@ -194,14 +198,16 @@ check-handoff-session:
 		VIEW_LIBRARIES='$(VIEWS_LIBRARIES_$(HANDOFF_CORNER))' \
 		HANDOFF_PART=timing HANDOFF_MODE=$(HANDOFF_MODE) HANDOFF_CORNER=$(HANDOFF_CORNER) \
 		HANDOFF_NETLIST=$(VIEWS_OUT)/pyxis_bt.v HANDOFF_SPEF=$(VIEWS_OUT)/pyxis_bt.$(HANDOFF_CORNER).spef \
-		HANDOFF_SDC=$(VIEWS_OUT)/undriven/$(HANDOFF_MODE).sdc \
+		HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODE).sdc \
 		HANDOFF_LIBERTY=$(HANDOFF_LIBERTY_DIR)/pyxis_bt.$(HANDOFF_MODE).$(HANDOFF_CORNER).lib
 
 # bad inputs
-# a copy of the abstract with one report pin on the west edge, and a copy of one timing model with one setup arc
-# 10 ps longer, must each fail the check with the line that names them
+# a copy of the abstract with one report pin on the west edge, a copy of one timing model with one setup arc
+# 10 ps longer, and the shift constraints without the clock gates' case, which leaves registers unclocked, must
+# each fail the check with the line that names them
 VIEWS_FAULTS := $(VIEWS_OUT)/faults
-check-handoff-selftest: $(VIEWS_OUT)/pyxis_bt.lef $(VIEWS_OUT)/pyxis_bt.func.ss.lib
+check-handoff-selftest: $(VIEWS_OUT)/pyxis_bt.lef $(VIEWS_OUT)/pyxis_bt.func.ss.lib $(VIEWS_OUT)/pyxis_bt.shift.ss.lib \
+		$(VIEWS_OUT)/pyxis_bt.v $(VIEWS_OUT)/pyxis_bt.ss.spef
 	@mkdir -p $(VIEWS_FAULTS)
 	tclsh $(VIEWS_ROOT)/tests/cases/handoff_faults.tcl $(VIEWS_OUT) $(VIEWS_FAULTS)
 	! $(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk check-handoff-pins VIEWS_DIR=$(VIEWS_OUT) \
@@ -210,6 +216,10 @@ check-handoff-selftest: $(VIEWS_OUT)/pyxis_bt.lef $(VIEWS_OUT)/pyxis_bt.func.ss.
 	! $(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk check-handoff-timing VIEWS_DIR=$(VIEWS_OUT) \
 		VIEWS_CHECK=$(VIEWS_FAULTS) HANDOFF_LIBERTY_DIR=$(VIEWS_FAULTS) HANDOFF_MODES=func HANDOFF_CORNERS=ss
 	grep -q '^FAIL func ss setup meas_tvalid core_clk rise' $(VIEWS_FAULTS)/timing.func.ss.log
-	@echo "check-handoff-selftest PASS: the check fails on a pin on the wrong edge and on an arc 10 ps off"
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_ROOT)/constraints/shift.sdc > $(VIEWS_FAULTS)/shift.sdc
+	! $(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/views.mk check-handoff-timing VIEWS_DIR=$(VIEWS_OUT) \
+		VIEWS_CHECK=$(VIEWS_FAULTS) HANDOFF_SDC_DIR=$(VIEWS_FAULTS) HANDOFF_MODES=shift HANDOFF_CORNERS=ss
+	grep -Eq '^FAIL shift ss: [0-9]+ unconstrained endpoints' $(VIEWS_FAULTS)/timing.shift.ss.log
+	@echo "check-handoff-selftest PASS: the check fails on a pin on the wrong edge, on an arc 10 ps off and on unclocked registers"
 
 FORCE:

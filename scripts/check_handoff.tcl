@@ -303,6 +303,18 @@ unset_timing_derate
 # read the parasitics again, because a port load set after read_spef is timed wrongly until then
 read_spef $::env(HANDOFF_SPEF)
 
+# unclocked registers
+# an endpoint without a clock or a port delay gives no path on either side, so its arcs would go missing unseen
+with_output_to_variable unconstrained {
+  check_setup -unconstrained_endpoints
+}
+set unconstrained [regsub -all -line {^Warning 1521: propagated logic value .*$} $unconstrained ""]
+if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+  fault "$mode $corner: $count unconstrained endpoints, whose arcs neither side has"
+} elseif {[string trim $unconstrained] ne ""} {
+  fault "$mode $corner: check_setup said what the check does not read: [string trim $unconstrained]"
+}
+
 set picoseconds 1e12
 proc through_memory {end} {
   foreach point [get_property $end points] {
