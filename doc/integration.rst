@@ -274,7 +274,10 @@ fewer than func, because both resets are held inactive there and have no setup a
 Up to release 1.3 the shift models were written without the clock gates' case. OpenSTA then left 21,619 endpoints
 unconstrained in mode shift, and both the models and the check held only 278 values a session. The 88 arcs that were
 missing from each shift model are scan_in's setup and hold (16), seven of the eight scan_out clock-to-output arcs and
-all 65 of rpt_tdata and rpt_tlast. The func models are the same with or without the case, byte for byte.
+all 65 of rpt_tdata and rpt_tlast. The clocks' latest tree arrival in the old shift models left out the gated
+registers too: core_clk's rising maximum at SS was 365.3 ps and is now 420.6 ps, and sched_clk's 202.0 and now
+232.1 ps, the func models' values. A top level that took clock latency or scan timing from the shift models of
+release 1.3 or earlier should take them again. The func models are the same with or without the case, byte for byte.
 
 Release 1.3 (ECO beam_edge)
 ---------------------------
