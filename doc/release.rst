@@ -46,8 +46,9 @@ Every figure that rests on the memories' typical-only views, derated by 10%, is 
 
 Known faults of this release: its shift-mode timing models lack the arcs of every register behind a clock gate
 (scan_in's setup and hold, seven of the eight scan_out and every rpt_tdata and rpt_tlast clock-to-output arc),
-because OpenSTA clocks no register behind an ICG cell whose SE is held high. The same holds for releases 1.0 to
-1.2. The views and the hand-off check were mended after this release (doc/integration.rst, Hand-off check), which
+because OpenSTA clocks no register behind an ICG cell whose SE is held high, and their clocks' latest tree arrival
+leaves those registers out (core_clk's rising maximum at SS 365.3 ps against 420.6 ps). The same holds for releases
+1.0 to 1.2. The views and the hand-off check were mended after this release (doc/integration.rst, Hand-off check), which
 leaves the func models unchanged. The open items of release 1.2 stand.
 
 Release 1.2
