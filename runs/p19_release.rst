@@ -101,10 +101,28 @@ signoff/pyxis_bt_beam_edge.toml --release --out build/signoff_release_beam_edge`
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS pyxis_bt_beam_edge: 31 passed; not applicable: antenna, levels, faults
 
-What went unchecked
--------------------
+Shift models after the release
+------------------------------
 
 The shift-mode timing models of this release lack the arcs of registers behind clock gates, which OpenSTA leaves
 unclocked while scan_en holds the gates' SE high. The hand-off check compared both sides without them and passed.
-The check and the views were mended after the release (doc/integration.rst, Hand-off check). No flat timing of a top
-level with the block was run.
+The views' sessions now hold every gate's SE low, and the check fails on any unconstrained endpoint
+(doc/integration.rst, Hand-off check). ``make lib check-handoff check-handoff-selftest`` with that change ran on
+copies of p19's views of both levels (VIEWS_DIR outside build/, one thread a session):
+
+* The func models came out byte for byte as committed, at both levels.
+* The shift models gained 88 arcs each, and the clocks' latest tree arrival now matches the func models'.
+* The hand-off check passed in all twelve sessions: 458 values in func and 454 in shift, worst 1.23 ps at SS, 0.89
+  at TT and 0.73 at FF (scan_out[1] clock-to-output). Its self-test failed the old shift constraints with 21,619
+  unconstrained endpoints and 177 faults.
+* ``signoff run --only lock,rebuilt`` passed at both levels with those views as the fresh build and the mended models
+  committed. With release 1.3's build/views instead, the rebuilt check failed on the three shift models (82 entries
+  differ in each).
+
+No ``make signoff`` has run with the mended views, so no release carries them.
+
+What went unchecked
+-------------------
+
+No flat timing of a top level with the block was run, so the block's FF hold slack (+3.6 and +3.8 ps) was not
+held against the 4 to 6 ps that such timing is reported to lose (doc/integration.rst).
