@@ -77,8 +77,8 @@ global placement with its checks in modes func and shift, the shift check's faul
 placed database in both modes and the floorplan check's fault cases. For ECO beam_edge it also runs
 `signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` on the patched copy, the patched bench on
 release 1.2's RTL (which must fail), the changed-register check, the patch proof and the patched model's tests, each
-with its self-test. That is what .ci/run calls. From a clean checkout of commit 836b41b with an empty HOME and 8
-threads it took 959 s.
+with its self-test. That is what .ci/run calls. From a clean checkout of commit 5e4ddc5 with an empty HOME and 8
+threads it took 841 s.
 
 | Target | What it does |
 | --- | --- |
