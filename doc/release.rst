@@ -1,6 +1,30 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of Pyxis-BT is commit df9fa9c. It is release 1.3 with the shift-mode timing models mended at both
+levels: the views' sessions hold every clock gate's SE low, so that the shift models carry the arcs of the registers
+behind the gates and their clocks' full tree latency, and the hand-off check fails on any unconstrained endpoint. The
+databases, the func models and the abstract are those of release 1.3. ``make signoff FLOW_CORES=11`` in a clean
+checkout of df9fa9c with build/ empty (run p20, runs/p20_views.rst) ends SIGNOFF PASS at both levels with nothing
+pending, every own script passes at both, and ``signoff run --release`` on the same build passes at both::
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pyxis_bt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    PASS  frozen       5 of 5 items passed, 319 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pyxis_bt_beam_edge: 31 passed; not applicable: antenna, levels, faults
+
+A top level that took the shift models of release 1.3 or earlier should take those of views/ and views/beam_edge/
+again (doc/integration.rst, Hand-off check). The open items of release 1.2 stand.
+
 Release 1.3
 -----------
 

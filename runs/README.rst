@@ -46,6 +46,8 @@ p17   db016b6, ECO beam_edge final [24]_  +15       0         n/a       +3.8  0 
 p18   3482f9d, ECO beam_edge final [25]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
 p19   602fd9a, ECO stage     final [26]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
 p19   602fd9a, ECO beam_edge final [26]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
+p20   df9fa9c, ECO stage     final [27]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
+p20   df9fa9c, ECO beam_edge final [27]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -125,6 +127,10 @@ instance count were not taken, and its area is the placer's design area less the
 .. [26] The release run of 602fd9a from an empty build at 11 threads, both levels: SIGNOFF PASS at each, with the record
    compared, and every figure and database equal to p16's and p18's. Release 1.3.
 
+.. [27] The release run of df9fa9c (mended shift models) from an empty build at 11 threads, both levels: SIGNOFF PASS
+   at each, every sign-off figure equal to p19's, the global-route database different in content as in p15. Release
+   1.3.1.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1.

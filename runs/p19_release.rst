@@ -119,7 +119,7 @@ copies of p19's views of both levels (VIEWS_DIR outside build/, one thread a ses
   committed. With release 1.3's build/views instead, the rebuilt check failed on the three shift models (82 entries
   differ in each).
 
-No ``make signoff`` has run with the mended views, so no release carries them.
+Run p20 then ran ``make signoff`` with the mended views from a clean checkout, as release 1.3.1 (runs/p20_views.rst).
 
 What went unchecked
 -------------------

@@ -23,9 +23,10 @@ and all committed views came out as in runs p16 and p18.
 Release 1.2 (commit 2c8a33a, run p16) was signed off the same way at the base level, and release 1.1 (commit
 6b859ca) from a build made at an earlier commit. Release 1.0 (commit 20346b9, run p13) was not signed off: it missed hold on one path by 4.95 ps.
 
-The shift-mode timing models of every release up to 1.3 lack the arcs of registers behind clock gates (scan_in,
-scan_out, rpt_tdata and rpt_tlast). The commit after release 1.3 mends the views and the hand-off check and carries
-the mended models for both levels, which have not yet been through a release run (see Open).
+Release 1.3.1 is commit df9fa9c (run p20). It is release 1.3 with the shift-mode timing models mended at both
+levels, which up to release 1.3 lacked the arcs of the registers behind clock gates (scan_in, scan_out, rpt_tdata
+and rpt_tlast) and part of the clocks' tree latency. Its `make signoff` from a clean checkout ends SIGNOFF PASS at
+both levels with every own script passing, and `signoff run --release` passes at both.
 
 The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change is a patch in eco/beam_edge/.
 
@@ -33,8 +34,8 @@ The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change
 
 Both columns come from `make signoff` of commit 602fd9a from an empty build (run p19, runs/p19_release.rst,
 runs/signoff.csv): pyxis_bt on the ECO stage's database, which is release 1.2's, and pyxis_bt_beam_edge on ECO
-beam_edge's database, which is release 1.3's. Runs p14 and p16 gave the same figures at the base level, and p18 at
-the ECO level. Both levels are held to the same limits.
+beam_edge's database, which is release 1.3's. Runs p14 and p16 gave the same figures at the base level, p18 at the
+ECO level, and p20 (release 1.3.1) at both. Both levels are held to the same limits.
 
 | Target | Goal | pyxis_bt (p19, release 1.2's database) | pyxis_bt_beam_edge (p19, release 1.3) |
 | --- | --- | --- | --- |
@@ -143,12 +144,6 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
-* The shift-mode timing models of releases 1.0 to 1.3 lack 88 arcs each, those of registers behind a clock gate:
-  OpenSTA passes no edge through an ICG cell whose SE is held high, and the hand-off check compared both sides
-  without them. The views now hold the gates' SE low in their sessions, and the check fails on any unconstrained
-  endpoint (doc/integration.rst, Hand-off check). The mended models in views/ and views/beam_edge/ were written from
-  run p19's two databases, and their func models came out byte for byte as before. No `make signoff` has yet run
-  with them, so no release carries them.
 * Worst hold at FF is +3.6 ps at the base level and +3.8 ps at the ECO level. The sign-off command's notes report
   hold inside a block reading 4 to 6 ps worse in flat timing of its top level. No flat timing with a top level was
   run here (doc/integration.rst, Hold inside the block at the top level).
