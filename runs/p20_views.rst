@@ -4,8 +4,8 @@ Run p20 and release 1.3.1
 Run p20 is ``make signoff FLOW_CORES=11`` in a clean checkout of commit df9fa9c with build/ empty. It differs from
 release 1.3 (run p19) only in the hand-off views and their check: the views' sessions hold every clock gate's SE low,
 the committed shift models of both levels are those written so from p19's databases, and the hand-off check fails on
-any unconstrained endpoint (runs/p19_release.rst, Shift models after the release). Nothing else ran beside it, except
-``signoff run signoff/pyxis_bt.toml --release`` from the moment the base level's sign-off had passed.
+any unconstrained endpoint (runs/p19_release.rst, Shift models after the release). Nothing else ran beside it but
+the two ``signoff run --release`` runs of its last hour.
 
 Both levels pass with the record compared, and the rebuilt check holds the fresh views to the mended committed
 ones::
@@ -20,15 +20,15 @@ ones::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS pyxis_bt_beam_edge: 31 passed; not applicable: antenna, levels, faults
 
-Every sign-off figure equals p19's at both levels, 88 and 96 of them, but the RTL simulation's wall time (setup +21.2 and +15.2 ps at SS in func, hold +3.6 and +3.8 ps at
-FF, 17 cells added, 594 nets rerouted). The abstract and all twelve timing models came out byte for byte as
+Every sign-off figure equals p19's at both levels, 88 and 96 of them, except the RTL simulation's wall time: setup
++21.2 and +15.2 ps at SS in func, hold +3.6 and +3.8 ps at FF, 17 cells added, 594 nets rerouted. The abstract and all twelve timing models came out byte for byte as
 committed. The hand-off check passed at both levels in every session, 458 values in func and 454 in shift, worst
 1.23 ps, and its self-test failed all three bad inputs, the old shift constraints with 21,619 unconstrained
 endpoints.
 
 The databases are not bit for bit p19's. They equal them through the tree stage, and the global-route database
-differs in content with the same repairs in its log, as in run p15. Nothing that sign-off or the views read
-shows the difference.
+differs in content with the same repairs in its log, as in run p15. No sign-off figure and no view shows the
+difference.
 
 The run took 3 h 39 min 53 s, 40 min more than p19, since the two ``--release`` runs below shared the machine with
 its last hour. Every own check passed at both levels, each with its self-test: the four-state check, the
