@@ -6,7 +6,6 @@ include flow/platform.mk
 include flow/flow.mk
 include tb/bench.mk
 include flow/views.mk
-include eco/beam_edge/beam_edge.mk
 
 .PHONY: test ci model-test cases-check signoff-function signoff-early own-checks count-cells four-state picture \
 	signoff signoff-check signoff-own check-slvt check-slvt-selftest scan-flush bumps hold-cells
@@ -34,9 +33,7 @@ four-state:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early
 
-ci: test ci-place ci-place-faults signoff-early check-floorplan-faults beam-edge-function beam-edge-bench-on-base \
-	beam-edge-changed beam-edge-changed-selftest beam-edge-patch-proof beam-edge-patch-proof-selftest \
-	beam-edge-model-test beam-edge-model-test-selftest
+ci: test ci-place ci-place-faults signoff-early check-floorplan-faults
 
 count-cells: platform
 	mkdir -p build/count
@@ -62,27 +59,18 @@ FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SIGNOFF_ARGS ?=
 OWN = build/signoff_own
 
-# both levels, the base and eco beam_edge on its final database
-# the base level's checks run beside the eco stage, and its own scripts beside the eco level's checks. The two
-# levels' own scripts share work folders, so they never run side by side. Every step runs even after one fails,
-# and the target fails if any did
+# the eco stage, sign-off, then the own scripts, since the drop report of the views reads sign-off's analysis
+# every step runs even after one fails, and the target fails if any did
 SIGNOFF_LOGS = build/signoff_logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -f flow/platform.mk platform
 	status=0; \
-	$(MAKE) beam-edge-synth > $(SIGNOFF_LOGS)/beam_edge_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) eco || status=1; \
-	wait $$synth || status=1; \
-	$(MAKE) signoff-check > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	$(MAKE) eco-beam-edge > $(SIGNOFF_LOGS)/eco_beam_edge.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	$(MAKE) -k signoff-own > $(SIGNOFF_LOGS)/base_own.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-check-beam-edge > $(SIGNOFF_LOGS)/beam_edge.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	$(MAKE) -k signoff-own-beam-edge > $(SIGNOFF_LOGS)/beam_edge_own.log 2>&1 || status=1; \
-	for log in beam_edge_synth base eco_beam_edge beam_edge base_own beam_edge_own; do \
-		echo "== $(SIGNOFF_LOGS)/$$log.log"; grep -E '^(SIGNOFF|[A-Z-]+ (PASS|FAIL)|make.*Error|eco: )' $(SIGNOFF_LOGS)/$$log.log; \
+	$(MAKE) signoff-check > $(SIGNOFF_LOGS)/base.log 2>&1 || status=1; \
+	$(MAKE) -k signoff-own > $(SIGNOFF_LOGS)/base_own.log 2>&1 || status=1; \
+	for log in base base_own; do \
+		echo "== $(SIGNOFF_LOGS)/$$log.log"; grep -E '^(SIGNOFF|[A-Z-]+ (PASS|FAIL)|make.*Error)' $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	exit $$status
 

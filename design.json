@@ -43,7 +43,8 @@
       "+test=stall",
       "+test=core_reset",
       "+test=sched_reset",
-      "+test=reset_min +seed=6"
+      "+test=reset_min +seed=6",
+      "+test=beam_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,10 +3,12 @@ import cmath
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 from pyxis_bt_model import (
     DEFAULT_CALIBRATION,
+    PAIRS,
     USERS,
     NoiseTerms,
     PyxisBT,
@@ -16,8 +18,11 @@ from pyxis_bt_model import (
     expect_lines,
     noise_packet,
     packet,
+    sat_s,
+    signed_field,
     stim_lines,
     sweep_packet,
+    update,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -361,6 +366,260 @@ def case_extremes():
     return beats
 
 
+# beam edges
+
+BEAM = 1 << 16
+HALF_BEAM = 1 << 15
+EDGE = 128 * BEAM
+EDGE_SUMS = {EDGE - 1: 0x7F, EDGE: 0x7F, -EDGE: 0x80, -EDGE - 1: 0x80}
+FAR_ANGLE = 112 * BEAM
+FAR_RATE = 32 * BEAM
+TOP = (1 << 23) - 1
+BOTTOM = -(1 << 23)
+
+# a = 195 and b = 172 give a ratio of exactly 1/16 (512), so with unity weight z = slope + 256 offset
+STEERED_BEAT = beat_word(195, 0, 172, 0)
+
+
+def steering(z):
+    return calibration_word(16384, 0, z & 0xFF, z >> 8)
+
+
+def lowest_measurement(context, pair, noise, goal, target, reach=None):
+    # the update is monotone in z between the gate's limits, which an acquisition does not have
+    if reach is None:
+        reach = 1 << 23 if context.age == 255 else 1 << 22
+    centre = context.angle + context.rate
+    low = max(centre - reach, BOTTOM)
+    high = min(centre + reach, TOP)
+    while low < high:
+        middle = (low + high) // 2
+        if goal(update(context, middle, pair, noise)[0]) >= target:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def steered_sweep(block, targets, goal):
+    beats = []
+    for axis, axis_targets in enumerate(targets):
+        pair = 2 * axis
+        words = []
+        for user, target in enumerate(axis_targets):
+            context = block.track[axis][user]
+            z = lowest_measurement(context, pair, block.noise, goal, target)
+            assert goal(update(context, z, pair, block.noise)[0]) == target
+            words.append(steering(z))
+        beats += calibration_packet(pair, 0, words)
+    beats += sweep_packet([STEERED_BEAT] * PAIRS * len(targets[0]))
+    block.run(beats)
+    return beats
+
+
+def user_zero_sweep(block, measurements):
+    beats = []
+    for axis, z in enumerate(measurements):
+        beats += calibration_packet(2 * axis, 0, [steering(z)])
+    beats += sweep_packet([STEERED_BEAT] * PAIRS)
+    block.run(beats)
+    return beats
+
+
+def steered_rate(block, axis, target):
+    context = block.track[axis][0]
+    z = lowest_measurement(context, 2 * axis, block.noise, lambda updated: updated.rate, target, 1 << 23)
+    assert update(context, z, 2 * axis, block.noise)[0].rate == target
+    return z
+
+
+def full_rate_tracks(block):
+    # User 0 of each axis is then taken alone to a rate of nearly 128 beams per sweep with the angle just across 0,
+    # so that angle and rate have opposite signs at an index of 128 (azimuth) and -128 (elevation). The gate takes
+    # an innovation of at most 64 sqrt(S) beams, and an update that moves the rate by about 128 beams needs
+    # P00' = P01' = S of about 4. The tracks coast with q1 at its limit until P11 passes 8, and an update with y = 0
+    # then empties P00 and P01. It takes P01'^2 / P00' = 4 from P11, since P01' and P00' are held at 8 and 16.
+    wide = NoiseTerms(r=(0, 0, 0, 0), q0=(0, 0), q1=(0, 0), k0=15, k1=15)
+    beats = noise_packet(replace(wide, q0=(65535, 65535)))
+    block.run(beats)
+
+    def predicted(axis):
+        context = block.track[axis][0]
+        return sat_s(context.angle + context.rate, 24)
+
+    # Azimuth pulled to -128 beams in steps of 15 at S = q0. P01 is near 0 there, so a step moves the rate by only
+    # about 12 LSBs, and the negative rate then holds the angle at the limit. The elevation rate drops to 1/64 beam,
+    # since the last step keeps angle minus rate, and from a rate of 0.5 beams the angle would pass 0 before the sum
+    # reached the index -128
+    rate_step = lowest_measurement(block.track[1][0], 2, block.noise, lambda updated: updated.rate, BEAM // 64,
+                                   12 * BEAM)
+    beats += user_zero_sweep(block, [predicted(0) - 15 * BEAM, rate_step])
+    for _ in range(18):
+        beats += user_zero_sweep(block, [max(predicted(0) - 15 * BEAM, BOTTOM), TOP])
+    assert block.track[0][0].angle == BOTTOM and block.track[1][0].angle == TOP
+
+    # coasting at the edges for P11
+    coast = noise_packet(replace(wide, q1=(65535, 65535), en0=0, en1=0))
+    for axis in range(2):
+        coast += calibration_packet(2 * axis, 0, [steering(0)])
+    for _ in range(130):
+        coast += sweep_packet([STEERED_BEAT] * PAIRS)
+    block.run(coast)
+    beats += coast
+
+    # y = 0 passes the closed gate
+    beats += user_zero_sweep(block, [predicted(0), predicted(1)])
+
+    # across 0
+    opening = noise_packet(wide)
+    block.run(opening)
+    beats += opening
+    beats += user_zero_sweep(block, [steered_rate(block, 0, EDGE - BEAM // 4),
+                                     steered_rate(block, 1, -EDGE + 3 * BEAM // 16)])
+    return beats
+
+
+def shown_sum(word):
+    angle = signed_field(word, 0, 24)
+    rate = signed_field(word, 24, 16) << 8
+    return angle, rate, angle + rate + HALF_BEAM
+
+
+def opposite_edge(angle, rate):
+    # the edge index reached with angle and rate of opposite signs, as (index, angle negative)
+    beam = (angle + rate + HALF_BEAM) >> 16
+    if abs(beam) == 128 and (angle < 0 < rate or rate < 0 <= angle):
+        return beam, angle < 0
+    return None
+
+
+OPPOSITE_EDGES = [(128, False), (128, True), (-128, True), (-128, False)]
+
+
+def edge_words(beats):
+    block = PyxisBT()
+    words = []
+    for beat in beats:
+        count = len(block.output)
+        block.beat(*beat)
+        for _, word in block.output[count:]:
+            context = block.track[word >> 55 & 1][word >> 56]
+            words.append((word, context))
+    return words
+
+
+def check_edge_words(beats):
+    words = [(word, context.angle + context.rate + HALF_BEAM, context) for word, context in edge_words(beats)]
+    for total, beam in EDGE_SUMS.items():
+        hits = [word for word, exact, _ in words if exact == total and shown_sum(word)[2] == total]
+        assert hits, f"no report word has the sum {total:#x}"
+        assert all(word >> 40 & 0xFF == beam for word in hits), f"the sum {total:#x} gives the wrong beam"
+
+    # the testbench finds the edge words from the angle and rate fields, which drop the rate's low 8 bits
+    assert all(exact == shown_sum(word)[2] for word, exact, _ in words if shown_sum(word)[2] in EDGE_SUMS)
+    shown = [shown_sum(word) for word, _, _ in words]
+    assert any(angle >= FAR_ANGLE and rate >= FAR_RATE for angle, rate, _ in shown)
+    assert any(angle <= -FAR_ANGLE and rate <= -FAR_RATE for angle, rate, _ in shown)
+
+    # opposite signs at both edges, which the limit must tell apart by more than the index modulo 256
+    assert all(opposite_edge(*shown_sum(word)[:2]) == opposite_edge(context.angle, context.rate)
+               for word, _, context in words)
+    for edge in OPPOSITE_EDGES:
+        hits = [word for word, _, context in words if opposite_edge(context.angle, context.rate) == edge]
+        assert hits, f"no report word has the index {edge[0]} with angle and rate of opposite signs"
+        assert all(word >> 40 & 0xFF == (0x7F if edge[0] > 0 else 0x80) for word in hits)
+    assert any(exact == EDGE and opposite_edge(context.angle, context.rate) for _, exact, context in words)
+
+
+def case_beam_edge():
+    # Users 0 to 19 of each axis, as (angle after the first sweep, rate after the second). Before each of these
+    # sweeps the calibration of pairs 0 and 2 is set so that the model's first update lands on the value, and
+    # R = 0 leaves P00 = 0, so the second update changes nothing. With q0 = q1 = 0 the second sweep's gains are
+    # equal (P00' = P01' = 1.0), so the angle moves by the new rate as well and the report sum is
+    # angle + 2 rate + 0.5 beams. Every coasting sweep adds one more rate.
+    half = HALF_BEAM
+    azimuth = [
+        # first sweep on the two upper edges, rate 0
+        (EDGE - 1 - half, 0),
+        (EDGE - half, 0),
+        (round(127.6 * BEAM), 0),
+
+        # second sweep on all four edges, angle = sum - 0.5 - 2 rate
+        (-EDGE - half + 2 * BEAM, -BEAM),
+        (-EDGE - 1 - half + 2 * BEAM, -BEAM),
+        (EDGE - 1 - half - 2 * BEAM, BEAM),
+        (EDGE - half - 2 * BEAM, BEAM),
+        (-EDGE - half + 10 * BEAM, -5 * BEAM),
+        (-EDGE - 1 - half + 6 * BEAM, -3 * BEAM),
+
+        # far beyond both edges once coasting limits the angle
+        (70 * BEAM, 57 * BEAM),
+        (-70 * BEAM, -57 * BEAM),
+
+        # slow crossings
+        (125 * BEAM + half, 3 * BEAM // 4),
+        (-125 * BEAM - half, -3 * BEAM // 4),
+
+        # sum of exactly +127 and -127 beams that the rate's low 8 bits carry across the index step
+        (127 * BEAM - half - 2 * (BEAM + half + 0x80), BEAM + half + 0x80),
+        (-127 * BEAM - half - 2 * (-BEAM - half + 0x80), -BEAM - half + 0x80),
+
+        # well inside
+        (3 * BEAM, -BEAM // 8),
+
+        # angle and rate of opposite signs: a sum of exactly 128 beams and one of -127 beams less one LSB in the
+        # second sweep, and sums of 128 and -128 beams for five sweeps. The first sweep's update reaches at most
+        # 127.75 beams, since K0 is just below 1
+        (EDGE - half - 2 * (-3 * BEAM // 32), -3 * BEAM // 32),
+        (-EDGE + BEAM - 1 - half - 2 * (BEAM // 16), BEAM // 16),
+        (EDGE - 5 * BEAM // 16, -BEAM // 256),
+        (-EDGE + BEAM // 4, BEAM // 256),
+    ]
+    elevation = [
+        # first coasting sweep on all four edges, angle = sum - 0.5 - 3 rate
+        (EDGE - 1 - half - 3 * (BEAM // 2), BEAM // 2),
+        (EDGE - half - 3 * 2 * BEAM, 2 * BEAM),
+        (-EDGE - half + 3 * BEAM, -BEAM),
+        (-EDGE - 1 - half + 3 * 2 * BEAM, -2 * BEAM),
+
+        # the largest rate that the gate lets in, y = 64 beams at S = 1
+        (64 * BEAM - 1, 4186112),
+        (-64 * BEAM, -4186112),
+    ]
+
+    # slow to fast crossings, 127.5 beams in the first coasting sweep
+    for rate in (BEAM // 10, 3 * BEAM // 8, 13 * BEAM // 10, 5 * BEAM, 17 * BEAM):
+        elevation.append((EDGE - BEAM - 3 * rate, rate))
+        elevation.append((-EDGE + 3 * rate, -rate))
+
+    # opposite signs, 128 beams exactly in the first coasting sweep, -128 beams for two sweeps, then 128 and -128
+    # beams for five sweeps
+    elevation += [
+        (EDGE - half - 3 * (-BEAM // 16), -BEAM // 16),
+        (-EDGE + BEAM // 4, BEAM // 16),
+        (EDGE - BEAM // 4 - 1, -BEAM // 128),
+        (-EDGE + BEAM // 4, BEAM // 64),
+    ]
+    tracks = (azimuth, elevation)
+
+    # the gate is opened to gamma = 4096 for the second sweep, and closed for coasting
+    wide = NoiseTerms(r=(0, 0, 0, 0), q0=(0, 0), q1=(0, 0), k0=15, k1=15)
+    block = PyxisBT()
+    beats = noise_packet(wide)
+    block.run(beats)
+    beats += steered_sweep(block, [[angle for angle, _ in axis] for axis in tracks], lambda context: context.angle)
+    beats += steered_sweep(block, [[rate for _, rate in axis] for axis in tracks], lambda context: context.rate)
+    coast = noise_packet(replace(wide, en0=0, en1=0))
+    for _ in range(4):
+        coast += sweep_packet([STEERED_BEAT] * PAIRS * len(azimuth))
+    block.run(coast)
+    beats += coast
+    beats += full_rate_tracks(block)
+
+    check_edge_words(beats)
+    return beats
+
+
 BUILDERS = {
     "workload": case_workload,
     "config": case_config,
@@ -368,6 +627,7 @@ BUILDERS = {
     "short": case_short,
     "post": case_post,
     "extremes": case_extremes,
+    "beam_edge": case_beam_edge,
 }
 
 

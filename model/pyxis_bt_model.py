@@ -288,7 +288,9 @@ class Report(NamedTuple):
 
 
 def beam_index(context):
-    return field(context.angle + context.rate + (1 << 15), 16, 8)
+    # the sum is limited to -128 .. 127 beams first, so a track past an edge does not report the opposite one
+    total = context.angle + context.rate + (1 << 15)
+    return to_unsigned(sat_s(asr(total, 16), 8), 8)
 
 
 def report_word(user, axis, context, accept):
