@@ -146,14 +146,14 @@ outputs taken with the right polarity. The rows are the faults found in the test
        there and passed every case.
      - Case beam_edge reaches index 128 and -128 with opposite signs, for either sign of the angle, as kinds of their
        own with generator asserts. The patch netlist is proven against the RTL limit.
-     - test=beam_edge (fails on both faulty limits, doc/verification.rst). make beam-edge-patch-proof and its
-       self-test.
+     - test=beam_edge (fails on both faulty limits, doc/verification.rst). Release 1.3's SAT proof of the patch
+       netlist against the RTL limit and its self-test, in CI.
    * - E2
      - medium
      - The patched model's unit tests and the patched case check ran nowhere, so a patched model that rounds half a
        beam down left CI passing.
      - make beam-edge-model-test runs both in the patched copy, in CI.
-     - make beam-edge-model-test-selftest: both fail on that model.
+     - Release 1.3's CI ran both on a copy of the model that rounds half a beam down, and both failed.
    * - E3
      - low
      - The [frozen] reason named removed cells of the old cone, which the patch keeps. A removed cell would fail the
@@ -178,4 +178,4 @@ outputs taken with the right polarity. The rows are the faults found in the test
      - The patch's comment said that angle bit 22 is set whenever the sum wraps twice. At angle = rate = -2^23 it
        wraps twice and bit 22 is 0.
      - Comment corrected.
-     - make beam-edge-patch-proof (the logic).
+     - Release 1.3's SAT proof of the patch netlist (the logic).

@@ -168,6 +168,8 @@ the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are ne
 func models in views/ are those of run p14's ECO stage database, the database of releases 1.1 and 1.2, and the clean
 rebuilds p16 and p19 wrote them again byte for byte. The shift models in views/, and those of the ECO level in
 views/beam_edge/, were written again from run p19's databases with the clock gates' case (see Hand-off check).
+The ECO level and views/beam_edge/ left the main line at commit 8b4f103, and release 1.3.1's timing models are taken
+from its own commit, df9fa9c.
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts
@@ -284,8 +286,9 @@ Release 1.3 (ECO beam_edge)
 
 ECO beam_edge changes the report word's beam field (interface description, Report stream) and nothing else that the
 ports show. It is made on release 1.2's routed database: 17 cells are added in free sites near the beam index
-registers, no cell is removed or moved, and the scan chains and clock trees stay as they are. ``make views-beam-edge``
-writes the level's views into build/views_beam_edge/.
+registers, no cell is removed or moved, and the scan chains and clock trees stay as they are. In a checkout of release
+1.3 or 1.3.1, ``make views-beam-edge`` writes the level's views into build/views_beam_edge/. The main line carries the
+change in its RTL since commit 8b4f103.
 
 ============================== ========================================================================================
 View                           After the ECO
@@ -294,14 +297,14 @@ pyxis_bt.lef                   kept: the level's abstract equals release 1.2's b
                                views/pyxis_bt.lef
 pins, outline, bumps           kept, with the feed points and the clock pins' latencies
 pyxis_bt.v, pyxis_bt.gds       taken again: the netlist has the 17 cells and their nets, the GDS their layout and wires
-pyxis_bt.MODE.CORNER.lib       taken again, from views/beam_edge/
+pyxis_bt.MODE.CORNER.lib       taken again, from views/beam_edge/ of the release's commit
 pyxis_bt.CORNER.spef, SDC      taken again with the netlist, since they name its nets; the constraints are unchanged
 ============================== ========================================================================================
 
 The change lies between two registers of the engine loop, so no port arc passes through it, and no arc appears or
 disappears. The values move all the same, because the router touched 594 nets while it worked round the clock trunks'
-double spacing, clock nets among them (runs/p17_beam_edge.rst). ``make beam-edge-arcs`` compares the level's timing
-models with release 1.2's table by table. On the models written from run p19's two databases:
+double spacing, clock nets among them (runs/p17_beam_edge.rst). Release 1.3's ``make beam-edge-arcs`` compared the
+level's timing models with release 1.2's table by table. On the models written from run p19's two databases:
 
 ====== =========================== ====================== =============================================
 Mode   Tables that differ          Largest change         Next largest

@@ -23,14 +23,17 @@ pending, every own script passes at both, and ``signoff run --release`` on the s
     SIGNOFF PASS pyxis_bt_beam_edge: 31 passed; not applicable: antenna, levels, faults
 
 A top level that took the shift models of release 1.3 or earlier should take those of views/ and views/beam_edge/
-again (doc/integration.rst, Hand-off check). The open items of release 1.2 stand.
+at df9fa9c again (doc/integration.rst, Hand-off check). The open items of release 1.2 stand.
+
+The ECO level left the make flow at commit 8b4f103, which carries its change in rtl/. Releases 1.3 and 1.3.1 are
+therefore rebuilt from their own commits, 602fd9a and df9fa9c.
 
 Release 1.3
 -----------
 
 Release 1.3 of Pyxis-BT is commit 602fd9a. It is release 1.2 with ECO beam_edge (specification, ECO beam_edge): the
 report word's beam index is held at the codebook's edges, by a 17-cell patch on release 1.2's routed database. The
-frozen RTL, flow and ECO stage are those of release 1.2, so ``make signoff`` still builds and signs off release 1.2's
+frozen RTL, flow and ECO stage are those of release 1.2, so its ``make signoff`` builds and signs off release 1.2's
 database, and then the ECO level on it.
 
 ``make signoff FLOW_CORES=11`` in a clean checkout of 602fd9a with build/ empty (run p19) ends SIGNOFF PASS at both

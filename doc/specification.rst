@@ -158,8 +158,8 @@ The eight products of one update are K0, K1, K0 y, K1 y, K0 R, K1 R, K1 P01' and
 After the second update of an axis the engine forms the report word (interface description, Report stream) from the
 selected context. The beam index is the sum a + r + 2^15, formed in 26 bits so that it cannot overflow, and limited to
 the codebook: 8'h7f where the sum is at least 128 x 2^16, 8'h80 where it is below -128 x 2^16, and bits 23:16 of the
-sum otherwise. This is the function from release 1.3, which ECO beam_edge makes (below). The frozen RTL of release 1.2
-takes bits 23:16 of the sum modulo 2^24 without the limit.
+sum otherwise. This is the function from release 1.3, made there by ECO beam_edge (below), and rtl/ carries it since
+commit 8b4f103. Release 1.2 took bits 23:16 of the sum modulo 2^24 without the limit.
 
 Loop budget
 ~~~~~~~~~~~
@@ -545,9 +545,9 @@ starts again, at most four times. A database in which no cell changed keeps its 
 ECO beam_edge
 -------------
 
-Release 1.3 changes the report word's beam field (interface description, Report stream) by a functional ECO on
-release 1.2's signed-off database. rtl/ and the flow scripts stay exactly as release 1.2 has them, so that make
-rebuilds that database, and the new function exists only as patches in eco/beam_edge/:
+Release 1.3 changed the report word's beam field (interface description, Report stream) by a functional ECO on
+release 1.2's signed-off database. rtl/ and the flow scripts stayed as release 1.2 had them, so that make rebuilt that
+database, and the new function was held in patches in eco/beam_edge/, which make applied to a copy:
 
 =============== ==========================================================================================
 Patch           Change
@@ -558,23 +558,27 @@ cases.patch     the vector case beam_edge, and the expected words of the case ex
 bench.patch     the bench run beam_edge, which checks every word's beam field against angle and rate
 =============== ==========================================================================================
 
-``make beam-edge-source`` copies design.json, rtl, model, tb and tests to build/eco/beam_edge/source, applies the
-patches there without fuzz, and writes the level's design description (build/eco/beam_edge/design.json) from the
-copy. A patch that no longer applies fails the target. The level is signed off by signoff/pyxis_bt_beam_edge.toml,
-which takes the limits, modes, crossings, macros and bumps of pyxis_bt.
+The copy was made under build/, where the patches were applied without fuzz and the level's design description was
+written from the copy. The level was signed off by signoff/pyxis_bt_beam_edge.toml, which took the limits, modes,
+crossings, macros and bumps of pyxis_bt.
+
+Commit 8b4f103 applied the four patches to rtl/, model/, tests/ and tb/ and removed the ECO level from make, CI and
+sign-off, so the main line carries the limited beam index in its RTL. As an RTL change after freeze, it takes its
+reason from the beam index rule of release 1.3's specification (Kalman engine). The rest of this section records how
+release 1.3 made the change, and the files and make targets that it names are those of commit 602fd9a.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~
 
-The change alters the next state of beam_s13[7:0] and of no other register. ``make beam-edge-changed`` reads both
-levels' RTL as synthesis reads it, pairs the signals by name and lets Yosys's equiv_simple prove each pair equal while
-it assumes the others are. Of 35,689 pairs, 35,681 are proven and the 8 left are the bits of beam_s13. The check fails
-when a level is compared with itself and when one more register is changed (``make beam-edge-changed-selftest``).
-The patched RTL is written so that synthesis maps beam_s13 to plain flip-flops, as before. Synthesis of the patched
-RTL gives 13,523 flip-flops, as release 1.2's does, but names 45 of them differently: the S15 registers
-writeback_context and writeback_user hold the same bits as report_word, and synthesis keeps the other name of each
-merged pair. The ECO's database keeps release 1.2's names, and sign-off's equivalence check pairs those 45 with the
-new netlist's by function.
+The change alters the next state of beam_s13[7:0] and of no other register. Release 1.3's ``make beam-edge-changed``
+read both levels' RTL as synthesis reads it, paired the signals by name and let Yosys's equiv_simple prove each pair
+equal while it assumed the others were. Of 35,689 pairs, 35,681 were proven and the 8 left were the bits of beam_s13.
+The check failed when a level was compared with itself and when one more register was changed
+(``make beam-edge-changed-selftest``). The patched RTL is written so that synthesis maps beam_s13 to plain
+flip-flops, as before. Synthesis of the patched RTL gives 13,523 flip-flops, as release 1.2's does, but names 45 of
+them differently: the S15 registers writeback_context and writeback_user hold the same bits as report_word, and
+synthesis keeps the other name of each merged pair. The ECO's database kept release 1.2's names, and sign-off's
+equivalence check paired those 45 with the new netlist's by function.
 
 Patch of the cone
 ~~~~~~~~~~~~~~~~~
@@ -597,9 +601,9 @@ negative needs a above -2^15, so a[22] is 1 in both. B = -256 needs a below -2^2
 sign negative, B = 128 puts a above 2^23 - 2^15 or above -2^15, and B = -128 puts a below 2^15 or below
 -2^23 + 2^15.
 
-The ECO therefore keeps the whole frozen cone and puts the 8-bit limit of eco/beam_edge/beam_edge_patch.sv between
-it and the D pins. Its inputs are the old D nets and the inverting outputs of context_s12's angle bits 23 and 22 and
-rate bit 23. Synthesised alone, it is 17 cells, and the estimate before the run was:
+The ECO therefore kept the whole frozen cone and put the 8-bit limit of eco/beam_edge/beam_edge_patch.sv between
+it and the D pins. Its inputs were the old D nets and the inverting outputs of context_s12's angle bits 23 and 22 and
+rate bit 23. Synthesised alone, it was 17 cells, and the estimate before the run was:
 
 ====================== ===========================================================================================
 Item                   Estimate
@@ -625,17 +629,17 @@ cone, so it would add 133 cells and remove 113.
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-eco/beam_edge/eco.tcl runs as the flow variant beam_edge on the ECO stage's 6_final.odb of release 1.2 (``make
-eco-beam-edge``). eco/beam_edge/patch.py reads the database and the patch netlist, names the new cells and nets
-eco_beam_edge_N, and puts each cell into a run of fill sites in a row near its pins, so that only those fill and decap
-cells give way. Every other cell stays LOCKED through detailed placement and gets its status back after it. Global
-routing restarts incrementally, and only the nets whose pins changed lose their wires before the router runs. The fill
-and decap cells are taken out before routing and put back after it, as in the flow and the ECO stage. The same gaps
-then get the same cells and names, and the stage lists every fill cell that differs from the start. A DRT-1231 stop is handled as in
-the ECO stage. The stage then writes the final report and the GDS. No flop is added, so the scan chains and the clock
-tree stay as they are.
+eco/beam_edge/eco.tcl ran as the flow variant beam_edge on the ECO stage's 6_final.odb of release 1.2 (``make
+eco-beam-edge``). eco/beam_edge/patch.py read the database and the patch netlist, named the new cells and nets
+eco_beam_edge_N, and put each cell into a run of fill sites in a row near its pins, so that only those fill and decap
+cells gave way. Every other cell stayed LOCKED through detailed placement and got its status back after it. Global
+routing restarted incrementally, and only the nets whose pins changed lost their wires before the router ran. The fill
+and decap cells were taken out before routing and put back after it, as in the flow and the ECO stage. The same gaps
+then got the same cells and names, and the stage listed every fill cell that differed from the start. A DRT-1231 stop
+was handled as in the ECO stage. The stage then wrote the final report and the GDS. No flop was added, so the scan
+chains and the clock tree stayed as they were.
 
-The level's own targets, in its [frozen] table and goals:
+The level's own targets, in its [frozen] table and goals, were:
 
 ====================== ===========================================================================================
 Item                   Target

@@ -5,12 +5,13 @@ The block is verified against the reference model (model/pyxis_bt_model.py) by a
 tb/pyxis_bt_tb.sv, written from the specification and the interface description. The model writes the stimulus and
 the expected report words of each vector case under tests/cases. The bench drives the ports only, compares every report
 word with the expected list, and checks the port rules with assertions. Sign-off runs the bench on the RTL and, once the
-layout exists, on the synthesised and the final netlists.
+layout exists, on the synthesised and the final netlists. The testbench and the stimulus and expected files of every
+case are locked as release 1.3 ran them, and sign-off's lock check fails on any change to them.
 
 Bench runs
 ----------
 
-Each run is one plusargs entry of design.json. Together they take about 5 s of Verilator simulation.
+Each of the ten runs is one plusargs entry of design.json. Together they take about 5 s of Verilator simulation.
 
 ===================== ===================================================================================================
 Run                   What it checks
@@ -33,26 +34,26 @@ sched_reset           Three report resets (sink ready, ready from the first cycl
 reset_min             Both resets at their minimum lengths from the start state, then 24 minimum-length resets (core
                       alone, report alone, both) whose start moves by one core_clk cycle over 10 ns, each followed by
                       a check of the next traffic.
-beam_edge             ECO level only (bench.patch and cases.patch). Case beam_edge, 542 words whose sums meet both
-                      codebook edges, with sums of exactly 128 x 2^16 - 1, 128 x 2^16, -128 x 2^16 and one below,
-                      sums far past both edges, and the unlimited index at 128 and -128 with angle and rate of
-                      opposite signs, for either sign of the angle. Every word, and each word's beam field against the
-                      limit of angle plus rate taken from the word itself. Prints the words of each of these eleven
-                      kinds and ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
+beam_edge             Case beam_edge, 542 words whose sums meet both codebook edges, with sums of exactly
+                      128 x 2^16 - 1, 128 x 2^16, -128 x 2^16 and one below, sums far past both edges, and the
+                      unlimited index at 128 and -128 with angle and rate of opposite signs, for either sign of the
+                      angle. Every word, and each word's beam field against the limit of angle plus rate taken from
+                      the word itself. Prints the words of each of these eleven kinds and
+                      ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
 ===================== ===================================================================================================
 
-The level pyxis_bt_beam_edge runs the patched bench, in which the expected words of extremes change as well, on the
-patched RTL. The run beam_edge fails on release 1.2's RTL (``make beam-edge-bench-on-base``, in CI), as does extremes,
-with ``word 2 has beam 80 where angle and rate give 7f``. The case extremes drives tracks to the unlimited index's ends,
+The limit changes the expected words of extremes as well. Release 1.3, in which this bench and its cases were patches
+of the ECO level, checked in CI that the runs beam_edge and extremes fail on release 1.2's RTL, with
+``word 2 has beam 80 where angle and rate give 7f``. The case extremes drives tracks to the unlimited index's ends,
 256 and -256 beams, where the 24-bit sum wraps a second time. With one sign negative, the index 128 and -128 leave the
-same low 8 bits in the sum, and the gate-level patch tells them apart by bit 22 of the angle. Two faulty limits were
-written into a scratch copy of the patched RTL. The one without the term for that case fails the run at word 73, the
-first word with index 128 and a negative rate. The one that takes the angle's sign in place of bit 22 fails only at
-word 541, since only the last two words of the case have index 128 with a negative angle or -128 with a negative rate.
-They need a rate of nearly 128 beams per sweep, which the gate lets in only at S of about 4, so user 0 coasts alone
-for 130 sweeps while P11 grows. Each of those two kinds has one word. The beam check in the run
-reads the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the sum lies
-within 2^8 of a boundary. The exact check against the patched model is the word comparison.
+same low 8 bits in the sum, and release 1.3's gate-level patch told them apart by bit 22 of the angle. Two faulty
+limits were written into a scratch copy of the RTL with the limit. The one without the term for that case fails the
+run at word 73, the first word with index 128 and a negative rate. The one that takes the angle's sign in place of bit
+22 fails only at word 541, since only the last two words of the case have index 128 with a negative angle or -128 with
+a negative rate. They need a rate of nearly 128 beams per sweep, which the gate lets in only at S of about 4, so user
+0 coasts alone for 130 sweeps while P11 grows. Each of those two kinds has one word. The beam check in the run reads
+the rate field, which lacks the stored rate's low 8 bits, so it allows one beam of difference where the sum lies
+within 2^8 of a boundary. The exact check against the model is the word comparison.
 
 Assertions in every run: no transfer on either stream from the second rising edge at which its domain's reset is low,
 and none during the store initialisation. rpt_tvalid and the word hold until taken, except in a report reset.
@@ -143,6 +144,8 @@ Open
 RTL freeze
 ----------
 
-The RTL is frozen at commit 07f1217. The whole sign-offs of runs p11 and p12 asked for no RTL change, and the function
+The RTL was frozen at commit 07f1217. The whole sign-offs of runs p11 and p12 asked for no RTL change, and the function
 checks of both (bench, coverage, mutants, gatesim, equiv, rtl, crossings) passed on the frozen RTL and its routed
-netlists. After freeze an RTL change needs a reason from a report, a review or a failing test.
+netlists. After freeze an RTL change needs a reason from a report, a review or a failing test. Commit 8b4f103 changed
+the RTL after the freeze to carry the beam index of release 1.3's specification, which ECO beam_edge had made on
+release 1.2's database.

@@ -28,38 +28,40 @@ levels, which up to release 1.3 lacked the arcs of the registers behind clock ga
 and rpt_tlast) and part of the clocks' tree latency. Its `make signoff` from a clean checkout ends SIGNOFF PASS at
 both levels with every own script passing, and `signoff run --release` passes at both.
 
-The RTL is frozen at commit 07f1217 (see RTL freeze below). The ECO's RTL change is a patch in eco/beam_edge/.
+Commit 8b4f103 folded ECO beam_edge into the main line. rtl/, the model, the testbench and the cases now carry
+release 1.3's beam index (see RTL freeze below), and the ECO level has left make, CI and sign-off, so releases 1.3
+and 1.3.1 are rebuilt from their own commits. The block is being implemented again at release 1.3's function as
+release 2.0.
 
 ## Targets and results
 
-Both columns come from `make signoff` of commit 602fd9a from an empty build (run p19, runs/p19_release.rst,
-runs/signoff.csv): pyxis_bt on the ECO stage's database, which is release 1.2's, and pyxis_bt_beam_edge on ECO
-beam_edge's database, which is release 1.3's. Runs p14 and p16 gave the same figures at the base level, p18 at the
-ECO level, and p20 (release 1.3.1) at both. Both levels are held to the same limits.
+The results are release 1.3.1's, on the database that ECO beam_edge made from release 1.2's. They come from
+`make signoff` of commit 602fd9a from an empty build (run p19, runs/p19_release.rst), and run p20 at commit df9fa9c
+gave every sign-off figure again. Run p18 gave the same figures.
 
-| Target | Goal | pyxis_bt (p19, release 1.2's database) | pyxis_bt_beam_edge (p19, release 1.3) |
-| --- | --- | --- | --- |
-| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
-| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.5 ps | met, +15.2 ps; TT +361.8 ps, FF +443.4 ps |
-| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
-| Scan shift | 100 MHz | met, +4,436.4 ps (shift, SS) | met, +4,436.5 ps |
-| Hold | met in every mode and corner | met: +20.7 ps SS, +11.8 ps TT, +3.6 ps FF, the same in both modes | met: +20.8, +11.9, +3.8 ps |
-| Clock-pin slew | 60 ps at TT | 41.7 ps | 41.7 ps |
-| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 281.6 ps; every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.0 ps, 14.8 ps | 26.1 ps at worst |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,500 (signoff size) | 79,921 |
-| Placed instances | about 50,000 planned | 84,042 placed cells | 84,059 |
-| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um | the same; abstract equal byte for byte |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 62.3% |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,042 instances, make signoff-own) | 1.10% (923 of 84,059) |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all | unchanged; chain flush passes |
-| Static IR drop | 3% per rail | VDD 0.78% (5.47 mV), VSS 0.80% (5.60 mV) at 63.6 mW | VDD 0.78%, VSS 0.80% at 63.6 mW |
-| Power | none set | 63.6 mW on the workload, 38.1 mW of it in the memories (estimate) | 63.6 mW (estimate) |
-| DRC and routing | clean | 0 router violations, 0 DRC beyond the stock markers | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers |
-| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% with two proved exclusions | pass, with the run beam_edge; lines and branches 100% |
-| ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | n/a | 17 added, 0 removed, moved or resized; 594 nets rerouted |
-| Frozen items | pins, pin order, outline, placement, clock tree unchanged | n/a | no change in any |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS |
+| Target | Goal | Release 1.3.1 (p19, p20) |
+| --- | --- | --- |
+| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
+| core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps |
+| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
+| Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) |
+| Hold | met in every mode and corner | met: +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes |
+| Clock-pin slew | 60 ps at TT | 41.7 ps |
+| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) |
+| Placed instances | about 50,000 planned | 84,059 placed cells |
+| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.2's byte for byte |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes |
+| Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW |
+| Power | none set | 63.6 mW on the workload (estimate) |
+| DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% |
+| ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | 17 added, 0 removed, moved or resized; 594 nets rerouted |
+| Frozen items | pins, pin order, outline, placement, clock tree unchanged | no change in any |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS |
 
 ## Build and test
 
@@ -75,25 +77,16 @@ It runs the model's tests, checks that the committed vector cases match their ge
 `signoff run signoff/pyxis_bt.toml --only lock,design,bench,coverage,mutants`, and runs the project's own checks
 (removal-only platform, the GDS layer check's self-test, the four-state reset check). `make ci` adds the flow through
 global placement with its checks in modes func and shift, the shift check's fault case, `signoff run --early` on the
-placed database in both modes and the floorplan check's fault cases. For ECO beam_edge it also runs
-`signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` on the patched copy, the patched bench on
-release 1.2's RTL (which must fail), the changed-register check, the patch proof and the patched model's tests, each
-with its self-test. That is what .ci/run calls. From a clean checkout of commit 5e4ddc5 with an empty HOME and 8
-threads it took 841 s.
+placed database in both modes and the floorplan check's fault cases. That is what .ci/run calls. From a clean
+checkout of commit 5e4ddc5 with an empty HOME and 8 threads it took 841 s, the ECO level's checks included. The
+pending list, of misses that may stand open while work lands, is tb/pending, which is locked with the testbench.
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow to global placement, in build/flow |
 | `make final` | the whole flow to 6_final.odb and 6_final.gds: scan chains, clock trees, routing, fill |
 | `make eco` | the timing ECO on the routed database, as the flow variant eco (rerun only when its inputs change) |
-| `make signoff` | both levels: the ECO stage, the committed views built again, `signoff run signoff/pyxis_bt.toml` in full, the project's own checks and the hand-off views and check; then ECO beam_edge on that database, and the same for `signoff/pyxis_bt_beam_edge.toml` |
-| `make beam-edge-source` | the frozen sources copied to build/eco/beam_edge/source with the patches of eco/beam_edge applied, and the level's design description |
-| `make beam-edge-synth`, `eco-beam-edge` | synthesis of the patched RTL, and ECO beam_edge on the ECO stage's database, as the flow variant beam_edge |
-| `make beam-edge-function` | `signoff run signoff/pyxis_bt_beam_edge.toml --only lock,design,bench` |
-| `make beam-edge-bench-on-base` | the patched bench, model and cases on release 1.2's RTL, whose run beam_edge must fail |
-| `make beam-edge-changed`, `beam-edge-patch-proof`, `beam-edge-model-test` | the registers whose next state changes, the patch netlist proven against the patched RTL's limit, the patched model's tests and case check; each has a `-selftest` |
-| `make signoff-check-beam-edge`, `signoff-own-beam-edge`, `views-beam-edge` | the level's sign-off, own checks and hand-off views (build/views_beam_edge) |
-| `make beam-edge-views-refresh` | copies the level's six timing models into views/beam_edge |
+| `make signoff` | the ECO stage, the committed views built again, `signoff run signoff/pyxis_bt.toml` in full, the project's own checks and the hand-off views and check |
 | `make views` | hand-off views in build/views: GDS, netlist, SDC per mode, SPEF per corner, LEF abstract, Liberty for func and shift at SS, TT and FF, and the drop report |
 | `make views-refresh` | copies the abstract and the six timing models into views/, where sign-off holds them to a fresh build |
 | `make check-handoff`, `check-handoff-selftest` | the hand-off check of the views, and its run on three bad inputs |
@@ -122,9 +115,11 @@ make views-refresh).
 
 ## RTL freeze
 
-The RTL is frozen at commit 07f1217, the last commit that changed rtl/. The whole sign-offs of runs p11 to p14
-asked for no RTL change: their misses are hold, clock and data slew, port buffers and static drop, which the flow and the
-ECO stage answer. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 07f1217. The whole sign-offs of runs p11 to p14 asked for no RTL change: their misses
+are hold, clock and data slew, port buffers and static drop, which the flow and the ECO stage answer. After freeze an
+RTL change needs a reason from a report, a review or a failing test. Commit 8b4f103 changed the RTL after the freeze,
+when it folded in ECO beam_edge, and its reason is the beam index of release 1.3's specification. The RTL will be
+frozen again for release 2.0 at a commit that a later change names.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
 (38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. The flow sets it as DIE_AREA
@@ -144,7 +139,7 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * A few small control counters in u_ingest load through enable logic rather than a clock gate.
-* Worst hold at FF is +3.6 ps at the base level and +3.8 ps at the ECO level. The sign-off command's notes report
+* Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database). The sign-off command's notes report
   hold inside a block reading 4 to 6 ps worse in flat timing of its top level. No flat timing with a top level was
   run here (doc/integration.rst, Hold inside the block at the top level).
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
