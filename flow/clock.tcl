@@ -1,31 +1,32 @@
 # memories on the tree
-# each macro's clock pin joins the net at the clock pin of its wrapper's input clock gate. The address and write
-# data registers behind that gate then launch after the macro's edge, so the macro's inputs meet hold with few
-# buffers and keep most of a cycle for setup.
-# a buffer beside each memory's clock pin drives it, because the pin lies at the far corner of the macro, up to
-# 30 um from the gate's leaf, and reached it with a 105 ps edge at SS in run p11
+# each macro's own clock gate joins the net at the clock pin of its wrapper's input clock gate, and drives the
+# macro's pin. The address and write data registers behind the input gate then launch after the macro's edge, so
+# the macro's inputs meet hold with few buffers and keep most of a cycle for setup.
+# the gate stands beside the macro's pin, because the pin lies at the far corner of the macro, up to 30 um from the
+# gate's leaf, and reached it with a 105 ps edge at SS in run p11. It is the strongest ICG, whose edge into the pin
+# comes as early as that of the BUFx12f that drove the pin up to release 1.3 (20.2 against 20.4 ps into 30 fF at
+# FF), so the macro keeps its lead over its input registers. An ICGx1 there would give the pin an edge of over 200 ps
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set memory_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst_name $::memory_clocks {
   set wrapper [string range $inst_name 0 end-[string length u_macro]]
-  set gate [$block findInst ${wrapper}u_input_gate.u_cell]
-  if {$gate eq "NULL"} {
+  set input_gate [$block findInst ${wrapper}u_input_gate.u_cell]
+  if {$input_gate eq "NULL"} {
     utl::error FLW 30 "no input clock gate beside $inst_name"
   }
-  set net [[$gate findITerm CLK] getNet]
-  set memory [$block findInst $inst_name]
-  set clock_pin [$memory findITerm clk]
+  set net [[$input_gate findITerm CLK] getNet]
+  set memory_gate [$block findInst ${wrapper}u_macro_gate.u_cell]
+  $memory_gate swapMaster $memory_gate_master
+  set clock_pin [[$block findInst $inst_name] findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set buffer [odb::dbInst_create $block $memory_clock_buffer "${wrapper}memory_clock_buffer"]
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set buffered [odb::dbNet_create $block "${wrapper}memory_clock"]
-  $buffered setSigType CLOCK
-  [$buffer findITerm Y] connect $buffered
-  $clock_pin connect $buffered
-  puts "clock tree: $inst_name on [$net getName] through [$buffer getName]"
+  $memory_gate setLocation [expr {$pin_x - [$memory_gate_master getWidth]}] $pin_y
+  $memory_gate setPlacementStatus PLACED
+  [$memory_gate findITerm CLK] connect $net
+  set gated [[$memory_gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  $clock_pin connect $gated
+  puts "clock tree: $inst_name on [$net getName] through [$memory_gate getName]"
 }
 detailed_placement
 

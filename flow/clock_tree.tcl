@@ -16,15 +16,21 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 
 # memories off the tree
 # the tree builder gives the macros a tree of their own, which clocked them apart from the registers that feed them
-# and cost 7,908 hold buffers at their inputs. Their clock pins are taken off here and joined to the tree once it
-# is built (flow/clock.tcl)
+# and cost 7,908 hold buffers at their inputs. Each macro's own clock gate (u_macro_gate in its wrapper) is
+# therefore taken off the clock with the macro's pin, and both join the tree once it is built (flow/clock.tcl)
+set block [ord::get_db_block]
 set ::memory_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set clock_pin [$inst findITerm clk]
+  set wrapper [string range [$inst getName] 0 end-[string length u_macro]]
+  set gate [$block findInst ${wrapper}u_macro_gate.u_cell]
+  if {$gate eq "NULL"} {
+    utl::error FLW 32 "no clock gate of its own beside [$inst getName]"
+  }
   lappend ::memory_clocks [$inst getName]
-  $clock_pin disconnect
+  [$inst findITerm clk] disconnect
+  [$gate findITerm CLK] disconnect
 }
-puts "clock tree: [llength $::memory_clocks] memory clock pins taken off"
+puts "clock tree: [llength $::memory_clocks] memory clock pins and their gates taken off"

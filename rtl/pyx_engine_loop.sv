@@ -27,9 +27,9 @@ module pyx_engine_loop
 
   logic [15:0] valid;
   logic [15:0] stage_enable;
-  logic [15:0] stage_clock;
+  logic        loop_clock;
 
-  // stage valids and clock gates
+  // stage valids
   assign stage_enable = {valid[14:0], entry_valid};
 
   always_ff @(posedge clock) begin
@@ -39,14 +39,16 @@ module pyx_engine_loop
       valid <= stage_enable;
   end
 
-  for (genvar k = 0; k < 16; k++) begin : g_stage
-    pyx_clock_gate u_gate (
-      .clock      (clock),
-      .enable     (stage_enable[k]),
-      .test_enable(test_enable),
-      .gated_clock(stage_clock[k])
-    );
-  end
+  // loop clock gate
+  // every stage loads under one gate, open while any stage holds a slot. A gate for each stage put adjacent stages
+  // on separate leaves of the tree, and their direct hops took about 900 more hold cells. The gate stays open for
+  // the 15 cycles in which a run of slots fills or drains the loop
+  pyx_clock_gate u_loop_gate (
+    .clock      (clock),
+    .enable     (|stage_enable),
+    .test_enable(test_enable),
+    .gated_clock(loop_clock)
+  );
 
   // S0: context from the track store (first update) or from S15 (second update)
   track_context_t entry_context;
@@ -59,7 +61,7 @@ module pyx_engine_loop
 
   assign entry_context = entry_slot.pair[0] ? context_s15 : track_context_t'(track_data[entry_slot.pair[1]]);
 
-  always_ff @(posedge stage_clock[0]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s0 <= entry_slot;
     context_s0 <= entry_context;
     noise_r_s0 <= noise_r[entry_slot.pair];
@@ -108,7 +110,7 @@ module pyx_engine_loop
     end
   end
 
-  always_ff @(posedge stage_clock[1]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s1 <= slot_s0;
     held_s1 <= predicted;
     z_s1 <= angle;
@@ -125,7 +127,7 @@ module pyx_engine_loop
 
   assign difference = $signed({z_s1[23], z_s1}) - $signed({held_s1.angle[23], held_s1.angle});
 
-  always_ff @(posedge stage_clock[2]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s2 <= slot_s1;
     held_s2 <= held_s1;
     if (difference[24] == difference[23])
@@ -153,7 +155,7 @@ module pyx_engine_loop
     end
   end
 
-  always_ff @(posedge stage_clock[3]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s3 <= slot_s2;
     held_s3 <= held_s2;
     innovation_s3 <= innovation_s2;
@@ -174,14 +176,14 @@ module pyx_engine_loop
   logic [15:0]        noise_r_s4;
 
   pyx_multiplier #(.A_WIDTH(24), .B_WIDTH(24)) u_square (
-    .partial_clock(stage_clock[3]),
-    .product_clock(stage_clock[4]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            (innovation_s2),
     .b            (innovation_s2),
     .product      (square_s4)
   );
 
-  always_ff @(posedge stage_clock[4]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s4 <= slot_s3;
     held_s4 <= held_s3;
     innovation_s4 <= innovation_s3;
@@ -211,7 +213,7 @@ module pyx_engine_loop
   );
 
   // y^2 is at most 2^46
-  always_ff @(posedge stage_clock[5]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s5 <= slot_s4;
     held_s5 <= held_s4;
     innovation_s5 <= innovation_s4;
@@ -244,22 +246,22 @@ module pyx_engine_loop
   logic [15:0]        noise_r_s7;
 
   pyx_multiplier #(.A_WIDTH(25), .B_WIDTH(17)) u_gain0 (
-    .partial_clock(stage_clock[6]),
-    .product_clock(stage_clock[7]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            ({1'b0, held_s5.p00}),
     .b            ({1'b0, reciprocal_s5}),
     .product      (gain0_product_s7)
   );
 
   pyx_multiplier #(.A_WIDTH(24), .B_WIDTH(17)) u_gain1 (
-    .partial_clock(stage_clock[6]),
-    .product_clock(stage_clock[7]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            (held_s5.p01),
     .b            ({1'b0, reciprocal_s5}),
     .product      (gain1_product_s7)
   );
 
-  always_ff @(posedge stage_clock[6]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s6 <= slot_s5;
     held_s6 <= held_s5;
     innovation_s6 <= innovation_s5;
@@ -270,7 +272,7 @@ module pyx_engine_loop
   end
 
   // G is the threshold times 2^8, so a threshold of 2^39 or more passes every y^2
-  always_ff @(posedge stage_clock[7]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s7 <= slot_s6;
     held_s7 <= held_s6;
     innovation_s7 <= innovation_s6;
@@ -308,7 +310,7 @@ module pyx_engine_loop
     gain1_overflow = |((gain1_product_s7 ^ {41{gain1_product_s7[40]}}) & gain1_mask);
   end
 
-  always_ff @(posedge stage_clock[8]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s8 <= slot_s7;
     held_s8 <= held_s7;
     innovation_s8 <= innovation_s7;
@@ -347,46 +349,46 @@ module pyx_engine_loop
   logic [46:0]        square_s10;
 
   pyx_multiplier #(.A_WIDTH(20), .B_WIDTH(24)) u_gain0_innovation (
-    .partial_clock(stage_clock[9]),
-    .product_clock(stage_clock[10]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            ({1'b0, gain0_s8}),
     .b            (innovation_s8),
     .product      (gain0_innovation_s10)
   );
 
   pyx_multiplier #(.A_WIDTH(20), .B_WIDTH(24)) u_gain1_innovation (
-    .partial_clock(stage_clock[9]),
-    .product_clock(stage_clock[10]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            (gain1_s8),
     .b            (innovation_s8),
     .product      (gain1_innovation_s10)
   );
 
   pyx_multiplier #(.A_WIDTH(20), .B_WIDTH(17)) u_gain0_noise (
-    .partial_clock(stage_clock[9]),
-    .product_clock(stage_clock[10]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            ({1'b0, gain0_s8}),
     .b            ({1'b0, noise_r_s8}),
     .product      (gain0_noise_s10)
   );
 
   pyx_multiplier #(.A_WIDTH(20), .B_WIDTH(17)) u_gain1_noise (
-    .partial_clock(stage_clock[9]),
-    .product_clock(stage_clock[10]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            (gain1_s8),
     .b            ({1'b0, noise_r_s8}),
     .product      (gain1_noise_s10)
   );
 
   pyx_multiplier #(.A_WIDTH(20), .B_WIDTH(24)) u_gain1_p01 (
-    .partial_clock(stage_clock[9]),
-    .product_clock(stage_clock[10]),
+    .partial_clock(loop_clock),
+    .product_clock(loop_clock),
     .a            (gain1_s8),
     .b            (held_s8.p01),
     .product      (gain1_p01_s10)
   );
 
-  always_ff @(posedge stage_clock[9]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s9 <= slot_s8;
     held_s9 <= held_s8;
     limit_s9 <= limit_s8;
@@ -394,7 +396,7 @@ module pyx_engine_loop
     square_s9 <= square_s8;
   end
 
-  always_ff @(posedge stage_clock[10]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s10 <= slot_s9;
     held_s10 <= held_s9;
     limit_s10 <= limit_s9;
@@ -443,7 +445,7 @@ module pyx_engine_loop
       updated.p11 = update_p11[23:0];
   end
 
-  always_ff @(posedge stage_clock[11]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s11 <= slot_s10;
     held_s11 <= held_s10;
     updated_s11 <= updated;
@@ -472,7 +474,7 @@ module pyx_engine_loop
     selected.age = accept ? 8'd0 : rejected_age;
   end
 
-  always_ff @(posedge stage_clock[12]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s12 <= slot_s11;
     context_s12 <= selected;
     accept_s12 <= accept;
@@ -489,7 +491,7 @@ module pyx_engine_loop
   assign beam_sum = {{2{context_s12.angle[23]}}, context_s12.angle} + {{2{context_s12.rate[23]}}, context_s12.rate} + 26'd32768;
   assign beam_in_range = beam_sum[25:23] == 3'b000 || beam_sum[25:23] == 3'b111;
 
-  always_ff @(posedge stage_clock[13]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s13 <= slot_s12;
     context_s13 <= context_s12;
     accept_s13 <= accept_s12;
@@ -504,7 +506,7 @@ module pyx_engine_loop
 
   assign report_age = context_s13.age > 8'd63 ? 6'd63 : context_s13.age[5:0];
 
-  always_ff @(posedge stage_clock[14]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s14 <= slot_s13;
     context_s14 <= context_s13;
     report_word_s14 <= {slot_s13.user, slot_s13.pair[1], accept_s13, report_age, beam_s13, context_s13.rate[23:8], context_s13.angle};
@@ -513,7 +515,7 @@ module pyx_engine_loop
   // S15: context out, report word to the FIFO
   slot_t slot_s15;
 
-  always_ff @(posedge stage_clock[15]) begin
+  always_ff @(posedge loop_clock) begin
     slot_s15 <= slot_s14;
     context_s15 <= context_s14;
     report_word <= report_word_s14;

@@ -98,6 +98,9 @@ module pyx_ingest (
   logic [1:0]   noise_count;
   logic         noise_load;
 
+  logic         count_clock;
+  logic         config_clock;
+  logic         bank_clock;
   logic         write_clock;
   logic         calibration_clock;
   logic         ready_register;
@@ -238,10 +241,29 @@ module pyx_ingest (
       mode <= PACKET_START;
     else
       mode <= mode_next;
+  end
 
-    if (pop && sweep_beat)
-      beat_count <= beat_index + 10'd1;
+  // beat counter
+  pyx_clock_gate u_count_gate (
+    .clock      (clock),
+    .enable     (pop && sweep_beat),
+    .test_enable(test_enable),
+    .gated_clock(count_clock)
+  );
 
+  always_ff @(posedge count_clock) begin
+    beat_count <= beat_index + 10'd1;
+  end
+
+  // configuration counters
+  pyx_clock_gate u_config_gate (
+    .clock      (clock),
+    .enable     (pop && (header_beat || mode == PACKET_CALIBRATION || mode == PACKET_NOISE)),
+    .test_enable(test_enable),
+    .gated_clock(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
     if (pop && header_beat) begin
       calibration_pair <= head_data[49:48];
       calibration_user <= {1'b0, head_data[39:32]};
@@ -257,14 +279,21 @@ module pyx_ingest (
   end
 
   // bank state
-  always_ff @(posedge clock) begin
+  pyx_clock_gate u_bank_gate (
+    .clock      (clock),
+    .enable     (reset || close || sweep_released || group_released),
+    .test_enable(test_enable),
+    .gated_clock(bank_clock)
+  );
+
+  always_ff @(posedge bank_clock) begin
     if (reset)
       write_bank <= 1'b0;
     else if (close)
       write_bank <= !write_bank;
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge bank_clock) begin
     for (int b = 0; b < 2; b++) begin
       if (reset) begin
         bank_busy[b] <= 1'b0;

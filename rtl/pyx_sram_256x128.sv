@@ -15,6 +15,7 @@ module pyx_sram_256x128 (
   logic [127:0] macro_read_data;
   logic         read_done;
   logic         input_clock;
+  logic         macro_clock;
   logic         output_clock;
 
   // input registers
@@ -36,8 +37,18 @@ module pyx_sram_256x128 (
     macro_write_data <= write_data;
   end
 
+  // macro clock gate
+  // the macro draws the energy of a clock edge whether ce_in is high or not, so it is clocked only in a cycle that
+  // samples an access
+  pyx_clock_gate u_macro_gate (
+    .clock      (clock),
+    .enable     (macro_enable),
+    .test_enable(test_enable),
+    .gated_clock(macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clock),
+    .clk    (macro_clock),
     .ce_in  (macro_enable),
     .we_in  (macro_write),
     .addr_in(macro_address),
