@@ -155,18 +155,21 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
 # sign-off's derated slews read a little higher than the flow's
+# hold is repaired to 9 ps, since sign-off is held to 6 ps at FF, and release 1.3.1, repaired to 5 ps here, ended at
+# 4.04 ps in this session's last extraction and at 3.79 ps in sign-off's
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+set hold_margin 9
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # last hold misses
-# repair_timing can leave a few endpoints (RSZ-0064), so a delay cell goes in front of each pin that still misses
-# hold and has the setup slack for it
+# repair_timing can leave a few endpoints (RSZ-0064), so a delay cell goes in front of each pin that is still under
+# the margin and has the setup slack for it
 set inserted 0
 for {set round 0} {$round < 3} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin slack_max] > 150} {
       lappend pins $pin

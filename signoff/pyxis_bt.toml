@@ -20,3 +20,13 @@ built = "build/views/pyxis_bt.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+# release 2.0, a power recovery at release 1.3's function: the workload's power from 63.6 mW, and hold at FF kept
+# 6 ps clear, which flat timing of a top level is reported to take from a block's own figure
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
