@@ -47,6 +47,36 @@ proc gate_of {iterm} {
   return deep
 }
 
+# endpoint class of a cell's load
+proc load_class {inst pin_name} {
+  global group
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return "memory input"
+  }
+  if {[dict exists $group [plain [$inst getName]]]} {
+    return "register $pin_name"
+  }
+  if {[string match ICG* [$master getName]]} {
+    return "clock gate $pin_name"
+  }
+  return "other $pin_name"
+}
+
+# endpoint of the worst hold path through a pin at the fast corner
+proc path_class {pin} {
+  set path [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0]
+  if {$path eq ""} {
+    return "no timed path"
+  }
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    return "output port"
+  }
+  set term [sta::sta_to_db_pin $end]
+  return [load_class [$term getInst] [[$term getMTerm] getName]]
+}
+
 proc histogram {values step} {
   set bins [dict create]
   foreach value $values {
@@ -86,6 +116,7 @@ dict for {key values} $class_early {
 # hold cells and the endpoints behind them
 # inverters and buffers between a hold cell and its endpoint are followed
 set cells 0
+set cell_classes [dict create]
 set kinds [dict create]
 set skews {}
 set units [dict create]
@@ -94,6 +125,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  set reached [dict create]
   set loads [[[$inst findITerm Y] getNet] getITerms]
   while {[llength $loads]} {
     set load [lindex $loads 0]
@@ -113,6 +145,7 @@ foreach inst [$block getInsts] {
     }
     set end_name [plain [$load_inst getName]]
     set pin_name [[$load getMTerm] getName]
+    dict set reached [load_class $load_inst $pin_name] 1
     if {![dict exists $group $end_name]} {
       dict incr kinds "[expr {[[$load_inst getMaster] isBlock] ? "memory input" : "logic input"}]"
       continue
@@ -131,6 +164,13 @@ foreach inst [$block getInsts] {
     regsub -all {\[[0-9]+\]} $unit {[*]} unit
     dict incr units $unit
   }
+
+  # a cell whose loads are all of one class takes that class, and any other the class of its worst hold path
+  set classes [dict keys $reached]
+  if {[llength $classes] != 1 || [string match other* [lindex $classes 0]]} {
+    set classes [list [path_class [get_pins "[$inst getName]/Y"]]]
+  }
+  dict incr cell_classes [lindex $classes 0]
 }
 # direct register hops
 # a D pin reached from another register's output through inverters, buffers and hold cells only
@@ -183,6 +223,9 @@ foreach held {0 1} {
 puts "HOLD cells $cells"
 foreach {kind count} [lsort -stride 2 -integer -index 1 -decreasing $kinds] {
   puts [format "HOLD endpoints %5d  %s" $count $kind]
+}
+foreach {class count} [lsort -stride 2 -integer -index 1 -decreasing $cell_classes] {
+  puts [format "HOLD endpoint class %5d cells  %s" $count $class]
 }
 puts "HOLD register pairs by early clock skew at the fast corner (capture minus launch, 10 ps bins): [histogram $skews 10]"
 foreach {unit count} [lrange [lsort -stride 2 -integer -index 1 -decreasing $units] 0 23] {
