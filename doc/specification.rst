@@ -513,6 +513,88 @@ single point for each bump, and the pads add the rest of the margin. With pads, 
 BUFx24 clock delay buffer (delaybuf_6_core_clk at 214.5, 39.7 um) in the channel between the two track memories at the
 south-east corner. Away from it, 99.9% of the cell pins see less than 3.9 mV on VDD and 3.4 mV on VSS.
 
+Power
+-----
+
+Release 1.3.1 draws 63.6 mW on the workload. The figures below are sign-off's power check on its final database
+(run p20): typical corner, 800 MHz, with the activity of the bench run workload simulated on the netlist. The
+memories' part rests on the fakeram views and the limits' added macro power, so it is an estimate. The chip carries
+four copies of the block, and release 2.0 implements the block again at release 1.3's function, speed, pins and
+outline to cut that figure.
+
+================== ======== ========================================================================================
+Group              mW       Content
+================== ======== ========================================================================================
+memories           38.06    clock pin 30.1 (2.15 mW a macro), leakage 1.80, the limits' macro power 6.08
+clock network      10.23    2,071 BUFx24 (9.48 mW), 47 sink buffers, 156 gates, 1,029 dummy loads of the builder
+combinational      8.46
+sequential         6.85     13,524 registers, mostly their clock pins
+total              63.60    1.90 of it leakage, 1.80 of that in the macros
+================== ======== ========================================================================================
+
+The fakeram view charges 1.345 pJ for each clock edge, whether ce_in is high or not, so every macro drew its 2.15 mW
+of clock pin power at every access rate. The macros' access rates on the workload come from the same annotation: a
+wrapper's input gate passes an edge in exactly the cycles that carry a request.
+
+=========================== ===== ============ ===================== =====================================
+Macros                      Count Share (mW)   Requests per cycle    Accesses
+=========================== ===== ============ ===================== =====================================
+measurement buffer          8     2.51 each    0.154                 one write and one read a user a sweep
+calibration store           4     2.50 each    0.187                 one read a user a sweep, writes at configuration
+track store                 2     4.00 each    0.325                 one read and one write a user a sweep
+=========================== ===== ============ ===================== =====================================
+
+The rates are averages over the whole workload run (20,805 ns), whose store initialisation and configuration packets
+keep the macros idle for part of it. Over a sweep alone a measurement buffer takes a request one cycle in four and a
+track store one in two.
+
+Levers
+~~~~~~
+
+The levers are taken in order of their expected saving. Each expected figure was worked out before the runs, from the
+report above, and the measured figure comes from sign-off's power check of release 2.0.
+
+================================ ============================================ ================ ================
+Lever                            Change                                       Expected         Measured
+================================ ============================================ ================ ================
+macro clock gating               each wrapper gates its macro's clock by the  memories 38.1    see Results
+                                 registered request (u_macro_gate)            to 13.6 mW
+clock tree                       buffers sized for their load                 clock network    see Results
+                                                                              to at most 8.2
+u_ingest counters                beat counter, configuration counters and     under 0.05 mW
+                                 bank state behind clock gates
+hold cells                       see below                                    under 0.05 mW
+================================ ============================================ ================ ================
+
+Macro clock gating. pyx_sram_256x64 and pyx_sram_256x128 clock their macro through a gate of their own, enabled by
+macro_enable, the register that holds the request for the cycle in which the macro samples it. The gate's latch takes
+macro_enable in the second half of that cycle, so the macro gets an edge in exactly the cycles in which ce_in is
+high, and the read register still loads in the cycle after. test_enable opens the gate as it opens the wrapper's other
+gates. At the rates above the clock pins draw 8 x 2.15 x 0.154 + 4 x 2.15 x 0.187 + 2 x 2.15 x 0.325 = 5.7 mW, and
+with the leakage and the limits' macro power unchanged the memories come to about 13.6 mW. The flow keeps the gate
+on the macro's clock path, as the section on clock trees describes.
+
+Clock tree. Release 1.3.1's tree uses the builder's own choice, BUFx24, at every level, although most of those buffers
+drive 3 to 30 fF (one to eight loads). Their internal power is 6.44 mW, and the switching power of the nets they
+drive, 3.03 mW, is largely the input pins of the next BUFx24. The section on clock trees gives the sizes chosen, and each candidate tree was
+judged against hold at FF at the tree stage before it was taken, since a smaller tree lengthens the part of the
+clock path that two registers do not share.
+
+u_ingest counters. The beat counter, the calibration pointer and noise counter, and the bank state (write bank, busy
+flags and released groups) loaded through enable logic. They now sit behind three gates of their own (u_count_gate,
+u_config_gate and u_bank_gate). The bank gate also opens while the core reset is asserted, so that the reset reaches
+its registers. During a sweep only the beat counter loads, in every cycle, so the saving is small.
+
+Hold cells. Release 1.3.1 has 3,051 hold cells (HB4xp67), which draw 0.16 mW in all. About 760 of them sit on direct
+hops between the engine loop's stages, each of which has a clock gate of its own on a separate leaf of the trunk
+(runs/p16_hold_cells.rst). The loop's gates are open in 61.5% of the workload's cycles, always together apart from the
+first and last slots of a run of users.
+
+Hold target. Release 2.0 holds hold at FF to +6 ps at sign-off, where release 1.3.1 reached +3.8 ps, since flat
+timing of a top level is reported to read a block's hold 4 to 6 ps worse than the block alone. In release 1.3.1's
+sign-off at FF, 8 endpoints had less than 6 ps of hold slack and 33 had 6 to 8 ps. The ECO stage's hold margin rises
+from 5 to 9 ps for this, at an expected cost of about 40 delay cells.
+
 ECO stage
 ---------
 
@@ -670,3 +752,52 @@ scripts/check_platform.py compares every file of the reduced platform with the k
 is the removal of a line that belongs to a removed layer, via or via rule, or the layer count above.
 scripts/check_gds_layers.py fails if the GDS holds any shape on any datatype of M8, M9, V7, V8 or V9, taking the
 layer numbers from the kit's layer map.
+
+Power estimate
+--------------
+
+make power-estimate gives the power of a database on the workload at the typical corner, so that a change of the
+clock tree or the RTL can be judged at the tree stage without a routed run. It reads the database in POWER_ODB (the
+tree stage's by default), the Liberty of the cells and macros that sign-off's power check reads, the functional
+constraints and the activity file that the power check writes (POWER_ACTIVITY, by default that of the last sign-off
+run). Parasitics come from POWER_SPEF when it is given and are otherwise estimated from the placement, with the clock
+wires on M5 as at the tree stage. Pins take the file's activity by name. On the clock network only the ports and the
+gate outputs keep their own, and every other pin takes the activity of the pin that drives its net, so that a macro
+moved behind a new gate is clocked at that gate's rate. A gate output that the file does not name pulses once in each
+cycle in which its enable is high. For an enable of duty d, read at its source through any buffers and inverters, and
+a clock period T, it has a density of 2d/T and a duty of d/2. The estimate stops when the activity file is missing,
+when it names no pin of the database, or when it names neither a gate's output nor the source of its enable. A new
+synthesis gives the old names of generated cells to other cells, and only the clock network, the registers and the
+ports then keep the workload's activity. The mismatched nets show how far this goes. On release 1.3.1's final database
+with its extracted parasitics the estimate gives 63.53 mW against sign-off's 63.60 mW, with the clock network at
+10.23 mW in both. The difference lies in the macros' read data and the registers that take it, which OpenSTA leaves
+without activity while clocks are defined. On the same release's tree-stage database it gives 63.72 mW, 10.41 mW of it
+in the clock network. make power-estimate-selftest expects the estimate to fail on a missing and on an empty activity
+file.
+
+======================== ==============================================================================================
+Output line              Content
+======================== ==============================================================================================
+ESTIMATE                 the database, whether its clock tree is built, and the parasitics read
+ACTIVITY file            the activity file
+ACTIVITY named           connected pins and ports that the file names
+ACTIVITY nets_compared   nets with two or more named pins
+ACTIVITY nets_mismatched those of them whose named pins disagree
+ACTIVITY pins            connected pins and ports of the database
+ACTIVITY annotated       pins whose activity is the file's
+ACTIVITY derived         clock network pins given the activity of their driver or of a gate's enable
+ACTIVITY tool            pins left with the tool's own activity, in all and by origin (clock, propagated, constant,
+                         unknown)
+POWER total_mw           every group, with the limits' macro power
+POWER clock_mw           report_power's clock group, every instance whose outputs are all on the clock network (tree
+                         buffers and inverters, the builder's dummy loads, clock gates). Sign-off's clock_power_mw
+                         takes an instance when any of its outputs carries a clock, which selects the same cells here
+POWER sequential_mw      registers
+POWER combinational_mw   other standard cells
+POWER macro_mw           the 14 macros, with the limits' macro power
+POWER leakage_mw         leakage of every cell, without the limits' macro power
+CLOCK buffers            buffers and inverters of the clock network that drive a net, by cell
+CLOCK loads              the tree builder's dummy loads, by cell
+CLOCK gates              clock gates on the network
+POWER-ESTIMATE DONE      the last line, printed only when every step ran
+======================== ==============================================================================================
