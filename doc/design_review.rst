@@ -179,3 +179,60 @@ outputs taken with the right polarity. The rows are the faults found in the test
        wraps twice and bit 22 is 0.
      - Comment corrected.
      - Release 1.3's SAT proof of the patch netlist (the logic).
+
+P1 to P3 and Q1 to Q2, release 2.0
+----------------------------------
+
+The power recovery of release 2.0 was reviewed twice. Rows P1 to P3 come from a review of the plan against the
+requirements and release 1.3.1 before design work. Rows Q1 and Q2 come from a second review of the RTL changes, the
+flow's handling of the macro gates and the power section of the specification, by a reviewer who had no part in them.
+That review also ran the testbench and a differential bench of release 1.3.1's RTL beside the new RTL over the seven
+cases, six seeds and five settings of source gaps, sink backpressure and resets (210 runs), and compared every port,
+the ingest state, the engine's write-backs and report words, every wrapper's request, address and data, and the macro
+clock edges cycle by cycle. It found no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - A gate in the wrapper's RTL alone: the flow cuts each macro's clock pin off before the tree and joins it
+       through a BUFx12f to the ungated net ahead of the wrapper's input gate, so all 14 macros are clocked every
+       cycle again and the memories stay at 38.1 mW. An ICGx1 driving the 25 fF pin gives an edge of over 200 ps.
+     - The flow joins each macro's pin to the output of its own gate, swapped to ICGx8DC and placed beside the pin.
+     - make check-macro-clocks on the final netlist (fails on release 1.3.1's, all 14 macros), equivalence, clock-pin
+       slew, the power report's memory figure; run p21.
+   * - P2
+     - medium
+     - The gate delays the macro's edge, and balanced with its input registers each of the 1,164 macro inputs needs
+       a delay cell. Fed from the same leaf as the input gate, as the BUFx12f was, the macro's edge came 7 ps nearer
+       its input registers on average than in release 1.3.1 at the tree stage, and 398 macro inputs took a hold cell.
+     - The gate takes its clock from the net ahead of the leaf buffer that clocks the input gate.
+     - make macro-clock-offset at FF before (release 1.3.1: input registers at least 15.6 ps after the macro at
+       sign-off) and after; hold cells at macro inputs by make hold-cells; run p21.
+   * - P3
+     - medium
+     - Sharing more of the tree between loop stages (trial t16a) gave more hold cells, and the +6 ps target adds
+       about 2.4 ps to every hop repaired to its margin.
+     - The sixteen engine-loop stages load under one gate (u_loop_gate), which cut the tree stage's hold cells from
+       2,574 to 1,643 on the same flow. The cost of the +6 ps target is stated in the specification.
+     - Hold cells by endpoint class at the tree stage and after the ECO stage; sign-off hold at FF in both modes;
+       run p21.
+   * - Q1
+     - low
+     - The power section counted the endpoints below 8 ps in release 1.3.1's sign-off at FF (41) as the cost of the
+       hold target, but the ECO stage now repairs to 9 ps, and 63 more endpoints lie between 8 and 9 ps.
+     - The cost is stated as about 100 endpoints.
+     - make hold-cells on the ECO stage's database of run p21.
+   * - Q2
+     - low
+     - The specification's section on clock trees still described the BUFx12f on the ungated net, and its section
+       on scan and clock gating still gave every loop stage a gate of its own.
+     - Both sections describe release 2.0's gates.
+     - None needed beyond the text.

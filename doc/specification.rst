@@ -337,7 +337,11 @@ them after the constraints, 18 ps better. flow.sdc therefore sets a minimum dela
 ECO stage reads the routed parasitics before them.
 
 Every register bank with an enable is behind a pyx_clock_gate: pipeline stages by their valid, FIFO entries by their
-write enable, configuration registers by their strobe, and the wrappers' registers by their request.
+write enable, configuration registers by their strobe, the wrappers' registers by their request and each macro by
+the registered request. The engine loop's sixteen stages share one gate, open while any of them holds a slot, since
+separate gates put adjacent stages on separate leaves and their direct hops took about 900 more hold cells. u_ingest's
+beat counter, configuration counters and bank state have gates of their own, and the bank gate opens during the core
+reset so that the reset reaches its registers.
 
 Timing budgets
 --------------
@@ -404,16 +408,38 @@ Setting                      Value                 Reason
 ============================ ===================== ==========================================================
 register leaves              16 sinks, 14 um       leaves of 25 um still crossed track store 0 (16.7 um wide) in p12
 clock gates (macro sinks)    4 gates, 30 um        run p11 grouped gates over up to 168 um, with 142 ps edges
-buffers                      BUFx24 (builder)      the builder's own choice, at every level
+buffers                      BUFx4f to BUFx24      the builder's BUFx24, each then sized for the load it drives
 trunk rule                   double spacing        the builder's own non-default rule, on trunk nets only
 ============================ ===================== ==========================================================
 
+The builder puts BUFx24 at each of its levels, whatever the buffer drives. Most drive one to ten loads of 3 to
+30 fF, and in release 1.3.1 those buffers drew 9.5 mW of the 10.2 mW of clock power. After the tree, flow/clock.tcl
+gives each tree buffer the smallest of BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24 whose edge at every pin
+that it drives stays within 30 ps at SS in the placement estimate. It works from the leaves towards the root, so that
+each buffer is sized for the inputs below it at their final size, and then upsizes any buffer whose loads read slower
+once the buffers above it have shrunk. The estimate of each net is renewed after each change, because OpenROAD drops
+a net's estimate when its driver is replaced and would otherwise time the net without its wire. A trunk that spans
+the core keeps its BUFx24.
+
 The builder would give the 14 macros a tree of their own, which clocked them apart from the registers that feed them
-(run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes the macros' clock pins off core_clk
-before the tree is built. flow/clock.tcl joins each one, through a BUFx12f placed beside the pin, to the net at the
-clock pin of its wrapper's input clock gate. The address and write data registers behind that gate then launch after
-the macro's edge. The macro's clock pin lies at the far corner of the macro, and without the buffer it met its leaf
-with up to 105 ps at SS (run p11).
+(run p5: 7,908 hold buffers at their inputs). flow/clock_tree.tcl therefore takes each macro's clock pin and the
+clock input of its own gate (u_macro_gate in the wrapper) off core_clk before the tree is built. flow/clock.tcl
+swaps the gate to ICGx8DC, places it beside the macro's pin and joins it to the net at the clock pin of the wrapper's
+input gate, where the BUFx12f of earlier releases stood. The macro's pin lies at the far corner of the macro, up to
+30 um from the gate's leaf. The ICGx8DC takes 15 ps at FF into the pin, as the BUFx12f did, where an ICGx1 would give
+the pin an edge of over 200 ps at TT. The address and write data registers behind the input gate then launch after
+the macro's edge, so that the macro's inputs meet the macro's 50 ps of hold with few delay cells.
+
+Sizing the tree shortens the input registers' clock paths more than the macros'. On run p21's placement the macros
+then led their earliest input register by as little as 2 ps at FF, and 275 macro inputs took a hold cell, where
+release 1.3.1's least lead at the tree stage was 27.2 ps. After the sizing and the buffers for slow pins, a macro that
+leads by less than 30 ps therefore has its gate take its clock from the net above, one net at a time and at most
+twice. Those nets can be trunks that cross the core, whose far ends gave a gate an edge of up to 112 ps at SS, so the
+gates whose edge reads over 40 ps get a copy of the trunk's driver, fed from the same net and placed at their centre.
+On run p21's placement the gates moved 19 nets up in all, seven copies were placed, the least lead was 15.2 ps and
+the mean 34.7 ps (release 1.3.1: 27.2 and 34.7 ps at its tree stage), and 38 macro inputs took a hold cell.
+make macro-clock-offset reports each macro's lead over its input registers and its read register, and make
+check-macro-clocks holds the final netlist to a gate of its own at every macro.
 
 Sign-off holds every clock pin to 60 ps at TT. A few sinks still end on a trunk net, or on a small gated tree that
 spans the core (the sched_clk registers, from the reset synchronisers at the south edge to the report stage),
@@ -592,8 +618,10 @@ first and last slots of a run of users.
 
 Hold target. Release 2.0 holds hold at FF to +6 ps at sign-off, where release 1.3.1 reached +3.8 ps, since flat
 timing of a top level is reported to read a block's hold 4 to 6 ps worse than the block alone. In release 1.3.1's
-sign-off at FF, 8 endpoints had less than 6 ps of hold slack and 33 had 6 to 8 ps. The ECO stage's hold margin rises
-from 5 to 9 ps for this, at an expected cost of about 40 delay cells.
+sign-off at FF, 8 endpoints had less than 6 ps of hold slack, 32 had 6 to 8 ps and 63 had 8 to 9 ps. The ECO stage's
+hold margin rises from 5 to 9 ps for this, since release 1.3.1 ended 1.2 ps below that stage's margin at sign-off, so
+about 100 endpoints of a tree like release 1.3.1's take a delay cell more. A delay cell gives 15 to 20 ps at FF, so
+one cell serves each.
 
 ECO stage
 ---------

@@ -67,17 +67,23 @@ of an axis takes the loop output of the first.
 Mutants
 -------
 
-Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. With the three-flop reset synchroniser the
-benches caught 29 of 30 mutants over all modules and 19 of 20 in control logic (make signoff-function). Two survived,
-and each one changes nothing that the ports can show in a zero-delay simulation. An earlier draw, before that change,
-also left rpt_tready's read advance with the closing word's term stuck at 1 (pyx_report). The closing word is loaded
-only in the first cycles after a report reset, while the write side is still held in reset and the FIFO is empty, so
-the read pointer cannot advance past a word.
+Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. On release 2.0's RTL (commit b6bd6e7)
+the benches caught 29 of 30 mutants over all modules and 19 of 20 in control logic. The RTL changes of release 2.0
+moved the draw, and two mutants survived. Neither changes anything that the ports can show in a zero-delay
+simulation, and the command's proof did not decide either within its time, so they stand as survivors. The locked
+testbench can't be extended, and no test at the ports can catch them.
 
-* The core_clk input of one FIFO entry's clock gate inverted. The entry then loads half a cycle later from registers
-  that hold their value for the whole cycle.
-* The elevation track store's macro enable stuck at 1. The extra reads land in a read register that loads only after a
-  requested read.
+* u_combiner's valid[15] stuck at 1. It feeds only the clock gates of the combiner's last stages and angle_valid, which
+  the engine loop reads in an assertion alone, so the last stages load in every cycle and the data of empty slots is
+  never used.
+* The elevation track store's macro enable stuck at 1, which release 1.3.1's draw left as well. The macro and its gate
+  then take every edge, and write the held word again to the held address or read it again into a read register
+  that loads only after a requested read.
+
+Release 1.3.1's draw also left the core_clk input of one FIFO entry's clock gate inverted, and an earlier draw
+rpt_tready's read advance with the closing word's term stuck at 1 (pyx_report). The closing word is loaded only in
+the first cycles after a report reset, while the write side is still held in reset and the FIFO is empty, so the read
+pointer cannot advance past a word.
 
 Coverage
 --------
