@@ -48,6 +48,13 @@ p19   602fd9a, ECO stage     final [26]_  +21       0         n/a       +3.6  0 
 p19   602fd9a, ECO beam_edge final [26]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
 p20   df9fa9c, ECO stage     final [27]_  +21       0         n/a       +3.6  0        0     79,514    84,042   12,814
 p20   df9fa9c, ECO beam_edge final [27]_  +15       0         n/a       +3.8  0        0     79,921    84,059   12,816
+t21a  b6bd6e7, BUFx24        clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21b  b6bd6e7, sized tree    clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21c  t21b, lead 28 ps       clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21d  t21b, lead 30 ps       clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21e  t21b, leaf, 40 ps edge clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21f  t21b, leaf, BUFx4f     clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+t21g  940255a, leaf, copies  clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -131,6 +138,10 @@ instance count were not taken, and its area is the placer's design area less the
    at each, every sign-off figure equal to p19's, the global-route database different in content as in p15. Release
    1.3.1.
 
+.. [28] The tree stage alone from one placement of b6bd6e7, each with its own copy of flow/clock.tcl, repaired as the
+   flow repairs. Hold cells 1,175 to 1,453 and clock network power 4.5 to 8.4 mW by estimate
+   (runs/t21_clock_trees.rst).
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0.
