@@ -84,7 +84,8 @@ signoff-check:
 	exit $$status
 
 signoff-own: four-state check-platform check-platform-selftest check-gds-selftest check-slvt check-slvt-selftest \
-		scan-flush check-clock-power check-clock-power-selftest check-macro-clocks check-macro-clocks-selftest
+		scan-flush check-clock-power check-clock-power-selftest check-macro-clocks check-macro-clocks-selftest \
+		check-clock-slew check-clock-slew-selftest
 	$(MAKE) check-gds GDS=$(FINAL_GDS)
 	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(FINAL_ODB)
 	$(MAKE) -j 3 views VIEWS_ODB=$(FINAL_ODB)
@@ -179,6 +180,30 @@ check-clock-power-selftest:
 scan-flush:
 	bash tests/scan_flush/run.sh $(FINAL_NETLIST)
 	bash tests/scan_flush/run.sh selftest $(FINAL_NETLIST)
+
+# clock tree cells by size, insertion delay, spread and the worst clock-pin slew, of the tree stage's database unless
+# TREE_ODB names another. TREE_SPEF gives extracted parasitics, else they are estimated from the placement
+.PHONY: clock-tree-report check-clock-slew check-clock-slew-selftest
+TREE_LOG ?= clock_tree_report
+clock-tree-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=$(TREE_LOG) \
+		TREE_ODB=$(abspath $(or $(TREE_ODB),$(FLOW_RESULTS)/4_cts.odb)) TREE_SPEF=$(if $(TREE_SPEF),$(abspath $(TREE_SPEF))) \
+		TREE_SLEW_LIMIT=$(TREE_SLEW_LIMIT)
+	grep -E '^TREE' $(FLOW_LOGS)/$(TREE_LOG).log
+	grep -qx 'TREE-REPORT DONE' $(FLOW_LOGS)/$(TREE_LOG).log
+
+# clock-pin slew of the final database at SS with the routed parasitics, held to the 60 ps that sign-off holds at TT
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
+CLOCK_SLEW_LIMIT_PS = 60
+check-clock-slew:
+	$(MAKE) clock-tree-report TREE_ODB=$(FINAL_ODB) TREE_SPEF=$(FINAL_SPEF) TREE_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
+		TREE_LOG=$(or $(CLOCK_SLEW_LOG),clock_slew)
+	grep -q '^TREE-SLEW PASS' $(FLOW_LOGS)/$(or $(CLOCK_SLEW_LOG),clock_slew).log
+
+# the check must fail when the limit lies below the worst pin
+check-clock-slew-selftest:
+	! $(MAKE) check-clock-slew CLOCK_SLEW_LIMIT_PS=1 CLOCK_SLEW_LOG=clock_slew_fault
+	grep -q '^TREE-SLEW FAIL' $(FLOW_LOGS)/clock_slew_fault.log
 
 # hold cells of a tree-stage database, by endpoint, with the clock skew across each register pair
 HOLD_CELLS_LOG ?= hold_cells

@@ -97,6 +97,13 @@ foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
   }
 }
 puts [format "TREE slew worst %.1f ps at %s" $worst $worst_pin]
+if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
+  if {$worst > $::env(TREE_SLEW_LIMIT)} {
+    puts [format "TREE-SLEW FAIL %.1f ps over %s ps" $worst $::env(TREE_SLEW_LIMIT)]
+  } else {
+    puts [format "TREE-SLEW PASS %.1f ps within %s ps" $worst $::env(TREE_SLEW_LIMIT)]
+  }
+}
 
 # hold cells
 set hold_cells 0
