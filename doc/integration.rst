@@ -318,3 +318,38 @@ shift  482 to 484 of 772 a corner  2.23 ps, scan_out[4]   1.26 ps, rpt_tvalid cl
 The clock trees' latency arcs move by 0.85 ps at most, and the cell area grows by 1.733 um2. A top level that was
 balanced on release 1.2's models should time the block again with the new ones. The hand-off check of the level
 holds the new models to the level's own netlist and parasitics, as for release 1.2.
+
+Release 2.0 (power recovery)
+----------------------------
+
+Release 2.0 keeps release 1.3's function, pins, outline, bumps and constraints, and is implemented again from
+synthesis to GDS: every macro is clocked through a gate of its own, the clock tree's buffers are sized for their
+loads, and the engine loop's stages share one gate. It is not signed off yet. The figures below come from its first
+full run, p21 (runs/p21_power.rst), whose views are not committed, because the ECO stage has changed since.
+
+================================ ====================================================================================
+View                             Release 2.0
+================================ ====================================================================================
+pyxis_bt.lef, pins, outline      kept: run p21's abstract equals release 1.3.1's byte for byte, and sign-off holds
+                                 the committed one to a fresh build
+bumps and feed points            kept
+pyxis_bt.v, pyxis_bt.gds         taken again: a new netlist and layout
+pyxis_bt.MODE.CORNER.lib         taken again: every model differs from release 1.3.1's
+pyxis_bt.CORNER.spef, SDC        taken again with the netlist; the constraints themselves are unchanged
+drop report                      taken again, at the new power
+================================ ====================================================================================
+
+The block draws 33.2 mW on the workload at TT, where release 1.3.1 drew 63.6 mW, all of it from the one VDD rail and
+returned on VSS: 13.6 mW in the macros (38.1), 4.4 mW in the clock network (10.2), 8.4 mW combinational, 6.8 mW
+sequential. The static drop is 5.05 mV (0.72%) on VDD and 5.94 mV (0.85%) on VSS, both worst at a clock buffer by
+the north edge, against 5.5 and 5.6 mV in release 1.3.1, so the chip's share of the 3% is unchanged in practice.
+
+The trees are new, so every arc moves. make views-arcs compared run p21's timing models with release 1.3.1's table
+by table: 765 of 776 tables differ in each func model and 761 of 772 in each shift model, and no arc appears or
+disappears. The largest changes are the clock-to-output arcs of rpt_tdata (up to 125 ps at SS, 98 ps at TT and 81 ps
+at FF, on rpt_tdata[20]) and core_rst_n's setup (up to 82 ps), and the cell area falls by 724 um2. The clock trees
+arrive earlier at the mean register: core_clk at 347, 256 and 205 ps at SS, TT and FF (371, 282 and 234 ps in release
+1.3.1), and sched_clk at 206, 149 and 118 ps (243, 184 and 152 ps). A top level balanced on release 1.3.1's models
+must take the new ones and time the block again. Hold at FF inside the block was +1.55 ps in run p21, below the 6 ps
+that flat timing of a top level is reported to take from a block, and release 2.0 is held to at least +6 ps before it
+is handed over.

@@ -578,18 +578,20 @@ Levers
 ~~~~~~
 
 The levers are taken in order of their expected saving. Each expected figure was worked out before the runs, from the
-report above, and the measured figure comes from sign-off's power check of release 2.0.
+report above, and the measured figure comes from sign-off's power check of run p21, release 2.0's first full run,
+which drew 33.16 mW in all (runs/p21_power.rst). No run took the u_ingest gates alone, so their share is not known.
 
 ================================ ============================================ ================ ================
-Lever                            Change                                       Expected         Measured
+Lever                            Change                                       Expected         Measured (p21)
 ================================ ============================================ ================ ================
-macro clock gating               each wrapper gates its macro's clock by the  memories 38.1    see Results
+macro clock gating               each wrapper gates its macro's clock by the  memories 38.1    13.58 mW
                                  registered request (u_macro_gate)            to 13.6 mW
-clock tree                       buffers sized for their load                 clock network    see Results
+clock tree                       buffers sized for their load                 clock network    4.44 mW
                                                                               to at most 8.2
-u_ingest counters                beat counter, configuration counters and     under 0.05 mW
-                                 bank state behind clock gates
-hold cells                       see below                                    under 0.05 mW
+u_ingest counters                beat counter, configuration counters and     under 0.05 mW    not measured
+                                 bank state behind clock gates                                 alone
+hold cells                       the engine loop under one gate               under 0.05 mW    3,051 to 1,420
+                                                                                               cells
 ================================ ============================================ ================ ================
 
 Macro clock gating. pyx_sram_256x64 and pyx_sram_256x128 clock their macro through a gate of their own, enabled by

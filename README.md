@@ -6,9 +6,9 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p14](runs/p14_layout.png)
+![Routed block, run p21](runs/p21_layout.png)
 
-Routed block of run p14 after its ECO stage (scripts/layout_picture.py on its final database): measurement buffers
+Routed block of run p21 after its ECO stage (make picture on its final database): measurement buffers
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
@@ -30,38 +30,51 @@ both levels with every own script passing, and `signoff run --release` passes at
 
 Commit 8b4f103 folded ECO beam_edge into the main line. rtl/, the model, the testbench and the cases now carry
 release 1.3's beam index (see RTL freeze below), and the ECO level has left make, CI and sign-off, so releases 1.3
-and 1.3.1 are rebuilt from their own commits. The block is being implemented again at release 1.3's function as
-release 2.0.
+and 1.3.1 are rebuilt from their own commits.
+
+Release 2.0, a power recovery at release 1.3's function, speed, pins and outline, is not signed off yet. Each SRAM
+wrapper now clocks its macro through a gate of its own, the clock tree's buffers are sized for their loads, u_ingest's
+counters sit behind gates and the engine loop's stages share one gate (specification, Power). Its first full run,
+`make signoff FLOW_CORES=11` from a clean checkout of commit 940255a with build/ empty (run p21,
+runs/p21_power.rst), draws 33.2 mW on the workload against release 1.3.1's 63.6 mW, with 4.4 mW in the clock network
+against 10.2 mW. Sign-off passed 27 checks and failed two: rebuilt, since the committed timing models are still
+release 1.3.1's, and the goal on hold at FF (+1.55 ps against +6 ps). Three misses of the project's own targets stand
+as well: three measurement buffers lead their input registers by -5.1 to +1.1 ps at FF where release 1.3.1 kept
+15.6 ps, one clock gate's pin reads 104 ps at SS, and the hold goal. runs/p21_power.rst gives their causes and
+the changes of the ECO stage that followed, and the release needs another full run.
 
 ## Targets and results
 
-The results are release 1.3.1's, on the database that ECO beam_edge made from release 1.2's. They come from
-`make signoff` of commit 602fd9a from an empty build (run p19, runs/p19_release.rst), and run p20 at commit df9fa9c
-gave every sign-off figure again. Run p18 gave the same figures.
+Release 1.3.1's column comes from `make signoff` of commit 602fd9a from an empty build (run p19,
+runs/p19_release.rst), on the database that ECO beam_edge made from release 1.2's, and run p20 at commit df9fa9c
+gave every sign-off figure again. Release 2.0's column is its first full run, p21 (runs/p21_power.rst), which is not
+signed off. Power figures rest on the fakeram views and the limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 1.3.1 (p19, p20) |
-| --- | --- | --- |
-| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) |
-| core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps |
-| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) |
-| Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) |
-| Hold | met in every mode and corner | met: +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes |
-| Clock-pin slew | 60 ps at TT | 41.7 ps |
-| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) |
-| Placed instances | about 50,000 planned | 84,059 placed cells |
-| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.2's byte for byte |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes |
-| Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW |
-| Power | none set | 63.6 mW on the workload (estimate) |
-| DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers |
-| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% |
-| ECO changes | at most 300 cells added, 1,000 nets rerouted; none removed, moved or resized | 17 added, 0 removed, moved or resized; 594 nets rerouted |
-| Frozen items | pins, pin order, outline, placement, clock tree unchanged | no change in any |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS |
+| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0, run p21 |
+| --- | --- | --- | --- |
+| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW |
+| Clock network power | at most 8.2 mW (release 2.0) | 10.2 mW | 4.4 mW |
+| Memories' power | none set | 38.1 mW | 13.6 mW |
+| Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
+| core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps | met, +21.2 ps; TT +340.2 ps, FF +473.4 ps |
+| sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
+| Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) | met, +4,491.6 ps |
+| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | +21.5 ps SS, +8.9 ps TT, **+1.55 ps FF**, the same in both modes: missed |
+| Hold cells | none set | 3,051 | 1,420 |
+| Macro lead over input registers at FF | at least release 1.3.1's (release 2.0) | 15.6 ps least, 31.9 ps mean | **-5.1 ps** least, 24.6 ps mean: missed |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT; **104.2 ps** at SS at one gate's pin: missed |
+| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 273 ps at SS; every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst | 34.9 ps, 26.9 ps |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) | 79,872 |
+| Placed instances | about 50,000 planned | 84,059 placed cells | 82,174 |
+| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.2's byte for byte | the same; abstract equal to release 1.3.1's byte for byte |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 56.0%, 60.4% |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) | 0.79% (649 of 82,174) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes | the same; chain flush passes |
+| Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW | VDD 0.72%, VSS 0.85% at 33.2 mW |
+| DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | 0 router violations, 0 DRC beyond the stock markers |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% | pass; lines and branches 100% |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF FAIL: 27 pass, rebuilt (timing models not yet committed) and goals (hold) fail |
 
 ## Build and test
 
@@ -96,14 +109,22 @@ pending list, of misses that may stand open while work lands, is tb/pending, whi
 | `make count-cells` | cells by unit at synthesis |
 | `make picture` | a layout picture (PICTURE_ODB names the database) |
 | `make bumps` | signoff/bumps.toml, the bump feed points on M7 for the drop analysis |
+| `make hold-cells` | hold cells of a tree-stage database by endpoint and endpoint class (HOLD_ODB names another database) |
+| `make clock-tree-report` | tree cells by size, insertion delay, spread and the worst clock-pin slew (TREE_ODB, TREE_SPEF) |
+| `make macro-clock-offset` | each macro's clock arrival against its input and read registers at FF (MACRO_ODB, MACRO_SPEF) |
+| `make power-estimate` | power by group on the workload's activity from a sign-off activity file, at any stage (POWER_ODB, POWER_ACTIVITY) |
+| `make check-clock-power`, `check-macro-clocks`, `check-clock-slew` | the own checks of the clock network's power, the macro clock gates and the clock-pin slew at SS; each has a `-selftest` |
+| `make views-arcs` | the timing models of a fresh build against the committed ones, table by table |
 
 The own checks of `make signoff` are the scan flush through every chain of the final netlist (tests/scan_flush), the
 four-state reset check, the SLVT share against 25% of instances, the floorplan check (frozen outline, utilisation,
 keep-outs, pin sides, macro orientation, chains, routing layers) on the final database, the removal-only platform
-check, the check that the GDS holds no shape on M8, M9, V7, V8 or V9, and the hand-off check (pins by edge and layer,
-pins against ports, and each port's arcs in the timing models within 2 ps of the block's own timing), each with its
-self-test. The constraints set no slew limit on clock paths, so no clock-pin slew check of the project's own is run,
-and signoff judges clock slew.
+check, the check that the GDS holds no shape on M8, M9, V7, V8 or V9, the hand-off check (pins by edge and layer,
+pins against ports, and each port's arcs in the timing models within 2 ps of the block's own timing), the clock
+network's power in sign-off's report against 8.2 mW, the macro clock check (every macro clock pin driven by a gate of
+its own, enabled by the wrapper's registered request) and the clock-pin slew of the final database at SS with its
+routed parasitics against 60 ps, each with its self-test. The constraints set no slew limit on clock paths, and
+sign-off judges the clock-pin slew at TT.
 
 ## Documents
 
