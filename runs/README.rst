@@ -55,6 +55,9 @@ t21d  t21b, lead 30 ps       clock tree   0 [28]_   0         n/a       +10   n/
 t21e  t21b, leaf, 40 ps edge clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 t21f  t21b, leaf, BUFx4f     clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 t21g  940255a, leaf, copies  clock tree   0 [28]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+p21   940255a, make signoff  clock tree   0 [29]_   0         n/a       +10   n/a      n/a   79,872    n/a      n/a
+p21   940255a, make signoff  global route 0 [29]_   0         n/a       +10   0        n/a   79,872    n/a      n/a
+p21   940255a, ECO stage     final [29]_  +21       0         n/a       +1.6  0        0     79,872    82,174   12,089
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -142,6 +145,10 @@ instance count were not taken, and its area is the placer's design area less the
    flow repairs. Hold cells 1,175 to 1,453 and clock network power 4.5 to 8.4 mW by estimate
    (runs/t21_clock_trees.rst).
 
+.. [29] Release 2.0's first full run, from an empty build at 11 threads: 1,175 hold cells at the tree and 136 at
+   global routing, detailed route 33,106 to 0, the ECO stage's route 2,286 to 0. Sign-off: 33.16 mW on the workload,
+   hold +1.55 ps at FF against the goal of 6 ps (runs/p21_power.rst).
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21.
