@@ -41,36 +41,50 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # slow clock edges
-# a leaf whose sinks lie on both sides of a macro, or a memory's clock pin at the far corner of its macro, is routed
-# around the macro and reaches those pins with a slow edge. A clock buffer beside the slow pins, fed from the leaf,
-# gives them a sharp edge again. The wires are corner independent, so the slow corner's slew stands for the typical one
+# a leaf whose sinks lie on both sides of a macro, a memory's clock pin at the far corner of its macro, or a clock
+# gate at the far end of a trunk is routed around the macro or across the core and reaches those pins with a slow
+# edge: run p21 left a clock gate's pin at 104 ps at SS. A clock buffer beside each group of slow pins within 15 um of
+# each other, fed from their net, gives them a sharp edge again. The wires are corner independent, so the slow corner's
+# slew stands for the typical one
 set clock_slew_limit 50
-set slow_pins [dict create]
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+set group_span [expr {15.0 * $dbu}]
+set slow_groups {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set placed 0
+  for {set index 0} {$index < [llength $slow_groups]} {incr index} {
+    lassign [lindex $slow_groups $index] group_net group_x group_y members
+    if {$group_net eq $net_name && abs($group_x - $x) <= $group_span && abs($group_y - $y) <= $group_span} {
+      lappend members [list $x $y [get_full_name $pin]]
+      lset slow_groups $index [list $group_net $group_x $group_y $members]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend slow_groups [list $net_name $x $y [list [list $x $y [get_full_name $pin]]]]
   }
 }
 # the legaliser that insert_buffer calls is set up by a placement check first
 check_placement
 set clock_buffers 0
-dict for {net_name pins} $slow_pins {
-  set xs {}
-  set ys {}
-  set names {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-    lappend names [get_full_name $pin]
-  }
+set slow_pin_count 0
+foreach group $slow_groups {
+  set members [lindex $group 3]
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
   set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $names -location $location \
-    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap member $members {lindex $member 2}] \
+    -location $location -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
   incr clock_buffers
+  incr slow_pin_count [llength $members]
 }
-puts "eco: $clock_buffers clock buffers for [llength [join [dict values $slow_pins]]] clock pins over $clock_slew_limit ps"
+puts "eco: $clock_buffers clock buffers for $slow_pin_count clock pins over $clock_slew_limit ps"
 
 # output ports without a buffer
 # the chains' last flops were joined to scan_out after the flow had buffered its ports
@@ -317,7 +331,7 @@ global_route -end_incremental
 # routing
 # a pin that the router still finds without an access point stops it with DRT-1231. The net of that pin loses its
 # wires and the route starts again, at most four times
-if {$reroute} {
+proc route_changes {block} {
   set route_log ""
   for {set attempt 1} {[catch {tee -variable route_log [list detailed_route \
       -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {incr attempt} {
@@ -337,24 +351,82 @@ if {$reroute} {
     puts "eco: attempt $attempt stopped on $pin_name, net [$net getName] routed again"
     set route_log ""
   }
-} else {
-  puts "eco: no cell changed, so the routed wires stand"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # routed timing
 # extraction drops the router's patches, so it follows the write
+proc write_routed {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set routed_spef $::env(RESULTS_DIR)/6_1_fill.spef
+  write_spef $routed_spef
+  read_spef -corner slow $routed_spef
+  read_spef -corner fast $routed_spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+}
+
+if {$reroute} {
+  route_changes $block
+} else {
+  puts "eco: no cell changed, so the routed wires stand"
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(RESULTS_DIR)/6_1_fill.spef
-write_spef $routed_spef
-read_spef -corner slow $routed_spef
-read_spef -corner fast $routed_spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+write_routed
+
+# hold after the route
+# the new and moved nets had no extracted parasitics while hold was repaired, and a clock buffer for slow pins came
+# out slower once routed: release 2.0's first run ended with two scan hops of the report FIFO at 1.3 ps in this
+# session. Each endpoint still under the margin, with the setup slack for it, gets a delay cell in front, and only
+# the nets of those cells are routed again
+set late_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] > 150 && [get_cells -quiet -of_objects $pin] ne ""} {
+    lappend late_pins $pin
+  }
+}
+puts "eco: [llength $late_pins] endpoints under $hold_margin ps of hold after the route"
+if {[llength $late_pins]} {
+  remove_fillers
+  global_route -start_incremental
+  set routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] 1
+  }
+  set touched [dict create]
+  foreach pin $late_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set touched [$net getName] $net
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_full_name $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_route_hold_$inserted -net_name eco_route_hold_net_$inserted
+    incr inserted
+  }
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_changes $block
+  write_routed
+}
