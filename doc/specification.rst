@@ -635,16 +635,19 @@ routing incrementally from the stored guides, and makes these changes in order:
 ========================================= ==========================================================================
 Change                                    Reason
 ========================================= ==========================================================================
-BUFx12f per group of clock pins over      a leaf routed round a macro reaches its far pins with a slow edge; 50 ps at
-50 ps at SS, fed from the same net        SS leaves room under the 60 ps limit at TT
+BUFx12f per group of clock pins over      a leaf routed round a macro, or a trunk's far end, reaches its pins with a
+50 ps at SS within 15 um, fed from the    slow edge; 50 ps at SS leaves room under the 60 ps limit at TT. Every
+same net                                  clock pin counts, gates and macros too (run p21: a gate's pin at 104 ps)
 BUFx2 on each port that meets no buffer   the chains are stitched after the flow buffers its ports
 output buffers more than 3 um from their  the timing models leave out the wire from an output's buffer to its pin
 pins moved to the core edge beside them
-repair_design with a 10% slew margin,     sign-off's derated slews read a little higher than the flow's
-then setup and hold repair (5 ps margin,
+repair_design with a 10% slew margin,     sign-off's derated slews read a little higher than the flow's, and hold
+then setup and hold repair (9 ps margin,  at FF is held to 6 ps at sign-off
 delay cells allowed)
-an HB4xp67 before each pin still missing  repair_timing can leave a few endpoints (RSZ-0064)
-hold with 150 ps of setup slack
+an HB4xp67 before each pin still under    repair_timing can leave a few endpoints (RSZ-0064)
+9 ps with 150 ps of setup slack
+after the route and its extraction, an    the new and moved nets have no extraction at the repair, and run p21 read
+HB4xp67 before each pin still under 9 ps  1.28 ps after its route; only the nets of these cells are routed again
 ========================================= ==========================================================================
 
 Only the new, resized and moved cells are legalised. The nets of those cells lose their wires, and so do nets whose
