@@ -139,8 +139,10 @@ make views-refresh).
 The RTL was frozen at commit 07f1217. The whole sign-offs of runs p11 to p14 asked for no RTL change: their misses
 are hold, clock and data slew, port buffers and static drop, which the flow and the ECO stage answer. After freeze an
 RTL change needs a reason from a report, a review or a failing test. Commit 8b4f103 changed the RTL after the freeze,
-when it folded in ECO beam_edge, and its reason is the beam index of release 1.3's specification. The RTL will be
-frozen again for release 2.0 at a commit that a later change names.
+when it folded in ECO beam_edge, and its reason is the beam index of release 1.3's specification. Release 2.0's
+power changes (the macro gates, u_ingest's gates and the engine loop's single gate, each with its reason in the
+specification's power section and in runs/t21_clock_trees.rst) came at commit b6bd6e7, and the RTL is frozen again
+there, before release 2.0's first full run p21.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
 (38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. The flow sets it as DIE_AREA
@@ -152,15 +154,16 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
   margin rests on two measurements of how much better the flow's session reads the inputs than sign-off's way does:
   7 ps on p13 (runs/p14_port_hold.rst) and up to 10.0 ps on p16 (runs/p16_release.rst), both at SS.
-* The flow places about 3,050 hold cells (2,413 after the tree and 635 after global routing in p14). Most sit on direct
-  register hops between loop stages behind separate clock gates, which need about 15 ps even at zero skew because of
-  the derates below the trunk, the uncertainty and the flow's 10 ps margin. The gated and ungated registers arrive
-  within 9 ps of each other on average, so balancing them would not cut the cells. Two trials at the tree cut them
-  by 5% at best (runs/p16_hold_cells.rst), and neither was taken. The register skew of 131 ps was not reduced.
+* Release 1.3.1 had 3,051 hold cells, most on direct hops between engine-loop stages behind separate clock gates
+  (runs/p16_hold_cells.rst). Release 2.0 puts the loop's stages under one gate, and run p21 ended with 1,420 hold
+  cells, 89 of them at macro inputs where release 1.3.1 had 1. Its register skew is 159 ps.
+* Release 2.0's macro gates follow the sized tree up to a trunk where their macro's lead is short, and three
+  measurement buffers whose gates share a copied trunk driver at the north edge ended with a lead of -5.1 to +1.1 ps at
+  FF in run p21 (runs/p21_power.rst). The copy's placement has not been changed yet.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
-* A few small control counters in u_ingest load through enable logic rather than a clock gate.
-* Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database). The sign-off command's notes report
-  hold inside a block reading 4 to 6 ps worse in flat timing of its top level. No flat timing with a top level was
+* Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database) and +1.55 ps in run p21, where
+  release 2.0 is held to +6 ps. The sign-off command's notes report hold inside a block reading 4 to 6 ps worse in
+  flat timing of its top level. No flat timing with a top level was
   run here (doc/integration.rst, Hold inside the block at the top level).
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
