@@ -57,14 +57,16 @@ lib: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT
 ir: $(VIEWS_OUT)/pyxis_bt.ir.txt $(VIEWS_OUT)/pyxis_bt.ir.png
 
 # database and parasitics source
-# the record is rewritten only when it changes, so pointing at another database rebuilds every view
+# the record is rewritten only when it changes, so pointing at another database, or a database written again in
+# place, rebuilds every view. The database's checksum is part of it, because the ECO stage of run p21 was run again on
+# the same path and the views kept the first run's models
 $(VIEWS_SOURCE): $(wildcard $(VIEWS_DATABASE)) FORCE
 	@test -s $(VIEWS_DATABASE) || { echo "error: database $(VIEWS_DATABASE) not found"; exit 1; }
 	@test "$(VIEWS_PARASITICS)" = rcx -o "$(VIEWS_PARASITICS)" = placement || \
 		{ echo "error: VIEWS_PARASITICS is rcx or placement, not $(VIEWS_PARASITICS)"; exit 1; }
 	$(MAKE) --no-print-directory -f $(VIEWS_ROOT)/flow/platform.mk platform
 	@mkdir -p $(VIEWS_LOGS)
-	@echo "$(VIEWS_DATABASE) $(VIEWS_PARASITICS)" > $@.new
+	@echo "$(VIEWS_DATABASE) $(VIEWS_PARASITICS) $$(cksum < $(VIEWS_DATABASE))" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # layout
