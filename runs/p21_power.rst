@@ -118,3 +118,30 @@ every clock pin, gates and macros included, grouped within 15 um as the tree sta
 measurement buffers 4 to 6 is not mended: the trunk copies were placed beside the gates, where the trunk's own wire
 grew, and that placement is the next change of flow/clock.tcl. Not run: the hand-off views of this run were not
 committed, since the ECO stage changes.
+
+The ECO stage again (p21b)
+--------------------------
+
+Commit dd9684a's ECO stage ran again in the same checkout on p21's routed database, at 11 threads, followed by
+``signoff run --record`` and the own checks. The buffers for slow clock pins now took 13 pins in 6 groups, the two
+gate pins among them, the stage added 124 cells and routed 321 nets again, and its route went 2,301, 886, 817 and on
+to 0. Its extraction then read 20 endpoints under 9 ps of hold, and the second round put an HB4xp67 in front of each
+and routed those nets again (388, 25, 25, 1, 1 and 0 in its passes), after which the session read hold at 9.01 ps.
+
+================== ============== ==============
+Figure             p21            p21b
+================== ============== ==============
+hold at FF         +1.55 ps       +8.44 ps
+hold at TT         +8.9 ps        +14.3 ps
+hold at SS         +21.5 ps       +23.6 ps
+setup at SS        +21.2 ps       +21.2 ps
+clock pin at SS    104.2 ps       48.1 ps
+power              33.16 mW       33.17 mW
+hold cells         1,420          1,441
+================== ============== ==============
+
+Sign-off passed 28 checks, the goals among them (power 33.17 mW, hold +8.44 ps at FF), and failed rebuilt alone.
+The hand-off views of this sign-off were still p21's own, because the views' source record held the database's
+path and not its content, so the ECO stage's second database left them standing. Commit a182091 puts the database's
+checksum into the record, and the views were then written again from p21b's database into a folder of their own.
+The macro lead is unchanged (-5.1 ps least, 24.6 ps mean), since the ECO stage does not touch the macro gates.
