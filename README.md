@@ -36,33 +36,33 @@ Release 2.0, a power recovery at release 1.3's function, speed, pins and outline
 wrapper now clocks its macro through a gate of its own, the clock tree's buffers are sized for their loads, u_ingest's
 counters sit behind gates and the engine loop's stages share one gate (specification, Power). Its first full run,
 `make signoff FLOW_CORES=11` from a clean checkout of commit 940255a with build/ empty (run p21,
-runs/p21_power.rst), draws 33.2 mW on the workload against release 1.3.1's 63.6 mW, with 4.4 mW in the clock network
-against 10.2 mW. Sign-off passed 27 checks and failed two: rebuilt, since the committed timing models are still
-release 1.3.1's, and the goal on hold at FF (+1.55 ps against +6 ps). Three misses of the project's own targets stand
-as well: three measurement buffers lead their input registers by -5.1 to +1.1 ps at FF where release 1.3.1 kept
-15.6 ps, one clock gate's pin reads 104 ps at SS, and the hold goal. runs/p21_power.rst gives their causes and
-the changes of the ECO stage that followed, and the release needs another full run.
+runs/p21_power.rst), drew 33.2 mW on the workload against release 1.3.1's 63.6 mW, with 4.4 mW in the clock network
+against 10.2 mW, and missed hold at FF (+1.55 ps against +6 ps). The ECO stage then gained a second hold round after
+its route, and run again on p21's routed database at commit dd9684a (p21b) it gave +8.44 ps. p21b's sign-off passed
+28 checks, the goals among them, and failed rebuilt alone, on the timing models that views/ now holds from it. The
+release itself is a clean `make signoff` of a later commit, which has not been run. Three measurement buffers still
+lead their input registers by -5.1 to +1.1 ps at FF, where release 1.3.1 kept 15.6 ps (README, Open).
 
 ## Targets and results
 
 Release 1.3.1's column comes from `make signoff` of commit 602fd9a from an empty build (run p19,
 runs/p19_release.rst), on the database that ECO beam_edge made from release 1.2's, and run p20 at commit df9fa9c
-gave every sign-off figure again. Release 2.0's column is its first full run, p21 (runs/p21_power.rst), which is not
-signed off. Power figures rest on the fakeram views and the limits' added macro power, so they are estimates.
+gave every sign-off figure again. Release 2.0's column is its first full run, p21, with the ECO stage run again on
+its routed database (p21b, runs/p21_power.rst). It is not signed off. Power figures rest on the fakeram views and the limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0, run p21 |
+| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0, runs p21 and p21b |
 | --- | --- | --- | --- |
-| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW |
+| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW (p21b) |
 | Clock network power | at most 8.2 mW (release 2.0) | 10.2 mW | 4.4 mW |
 | Memories' power | none set | 38.1 mW | 13.6 mW |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
 | core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps | met, +21.2 ps; TT +340.2 ps, FF +473.4 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
 | Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) | met, +4,491.6 ps |
-| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | +21.5 ps SS, +8.9 ps TT, **+1.55 ps FF**, the same in both modes: missed |
-| Hold cells | none set | 3,051 | 1,420 |
+| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | p21: +21.5 ps SS, +8.9 ps TT, **+1.55 ps FF**; p21b: +23.6, +14.3, +8.44 ps, the same in both modes |
+| Hold cells | none set | 3,051 | 1,420 (p21), 1,441 (p21b) |
 | Macro lead over input registers at FF | at least release 1.3.1's (release 2.0) | 15.6 ps least, 31.9 ps mean | **-5.1 ps** least, 24.6 ps mean: missed |
-| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT; **104.2 ps** at SS at one gate's pin: missed |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT; at SS **104.2 ps** at one gate's pin in p21, 48.1 ps in p21b |
 | Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 273 ps at SS; every port buffered |
 | Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst | 34.9 ps, 26.9 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) | 79,872 |
@@ -74,7 +74,7 @@ signed off. Power figures rest on the fakeram views and the limits' added macro 
 | Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW | VDD 0.72%, VSS 0.85% at 33.2 mW |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% | pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF FAIL: 27 pass, rebuilt (timing models not yet committed) and goals (hold) fail |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | p21: SIGNOFF FAIL, 27 pass, rebuilt and goals (hold) fail; p21b: 28 pass, rebuilt fails on the then committed models |
 
 ## Build and test
 
