@@ -325,7 +325,8 @@ Release 2.0 (power recovery)
 Release 2.0 keeps release 1.3's function, pins, outline, bumps and constraints, and is implemented again from
 synthesis to GDS: every macro is clocked through a gate of its own, the clock tree's buffers are sized for their
 loads, and the engine loop's stages share one gate. It is not signed off yet. The figures below come from its first
-full run, p21 (runs/p21_power.rst), whose views are not committed, because the ECO stage has changed since.
+full run, p21, and from its ECO stage run again on p21's routed database (p21b, runs/p21_power.rst), whose timing
+models views/ holds.
 
 ================================ ====================================================================================
 View                             Release 2.0
@@ -344,12 +345,12 @@ returned on VSS: 13.6 mW in the macros (38.1), 4.4 mW in the clock network (10.2
 sequential. The static drop is 5.05 mV (0.72%) on VDD and 5.94 mV (0.85%) on VSS, both worst at a clock buffer by
 the north edge, against 5.5 and 5.6 mV in release 1.3.1, so the chip's share of the 3% is unchanged in practice.
 
-The trees are new, so every arc moves. make views-arcs compared run p21's timing models with release 1.3.1's table
-by table: 765 of 776 tables differ in each func model and 761 of 772 in each shift model, and no arc appears or
-disappears. The largest changes are the clock-to-output arcs of rpt_tdata (up to 125 ps at SS, 98 ps at TT and 81 ps
-at FF, on rpt_tdata[20]) and core_rst_n's setup (up to 82 ps), and the cell area falls by 724 um2. The clock trees
+The trees are new, so every arc moves. scripts/compare_liberty.py (make views-arcs) compared p21b's timing models
+with release 1.3.1's table by table: 765 of 776 tables differ in each func model and 761 of 772 in each shift model,
+and no arc appears or disappears. The largest changes are the clock-to-output arcs of rpt_tdata (up to 125 ps at SS,
+98 ps at TT and 81 ps at FF, on rpt_tdata[20]) and core_rst_n's setup (up to 81 ps), and the cell area falls by
+722 um2. The clock trees
 arrive earlier at the mean register: core_clk at 347, 256 and 205 ps at SS, TT and FF (371, 282 and 234 ps in release
 1.3.1), and sched_clk at 206, 149 and 118 ps (243, 184 and 152 ps). A top level balanced on release 1.3.1's models
-must take the new ones and time the block again. Hold at FF inside the block was +1.55 ps in run p21, below the 6 ps
-that flat timing of a top level is reported to take from a block, and release 2.0 is held to at least +6 ps before it
-is handed over.
+must take the new ones and time the block again. Hold at FF inside the block is +8.44 ps in p21b (+1.55 ps in p21),
+above the 6 ps that flat timing of a top level is reported to take from a block.

@@ -48,7 +48,8 @@ lead their input registers by -5.1 to +1.1 ps at FF, where release 1.3.1 kept 15
 Release 1.3.1's column comes from `make signoff` of commit 602fd9a from an empty build (run p19,
 runs/p19_release.rst), on the database that ECO beam_edge made from release 1.2's, and run p20 at commit df9fa9c
 gave every sign-off figure again. Release 2.0's column is its first full run, p21, with the ECO stage run again on
-its routed database (p21b, runs/p21_power.rst). It is not signed off. Power figures rest on the fakeram views and the limits' added macro power, so they are estimates.
+its routed database (p21b, runs/p21_power.rst). It is not signed off. Power figures rest on the fakeram views and the
+limits' added macro power, so they are estimates.
 
 | Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0, runs p21 and p21b |
 | --- | --- | --- | --- |
@@ -164,8 +165,8 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   FF in run p21 (runs/p21_power.rst). The copy's placement has not been changed yet.
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
-* Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database) and +1.55 ps in run p21, where
-  release 2.0 is held to +6 ps. The sign-off command's notes report hold inside a block reading 4 to 6 ps worse in
+* Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database), +1.55 ps in run p21 and
+  +8.44 ps in p21b, where release 2.0 is held to +6 ps. The sign-off command's notes report hold inside a block reading 4 to 6 ps worse in
   flat timing of its top level. No flat timing with a top level was
   run here (doc/integration.rst, Hold inside the block at the top level).
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
