@@ -145,3 +145,7 @@ The hand-off views of this sign-off were still p21's own, because the views' sou
 path and not its content, so the ECO stage's second database left them standing. Commit a182091 puts the database's
 checksum into the record, and the views were then written again from p21b's database into a folder of their own.
 The macro lead is unchanged (-5.1 ps least, 24.6 ps mean), since the ECO stage does not touch the macro gates.
+On those views the hand-off check passed: 156 signal pins on their own edges and equal to the ports, and every arc of
+the six models within 2 ps of the block's own timing (458 values a func corner and 454 a shift corner, worst 1.47 ps
+at SS). Not run: the own checks' self-tests on p21b's views, and a clean ``make signoff`` of a commit with these
+views, which is the release run.
