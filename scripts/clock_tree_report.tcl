@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 # a clock cell is a buffer, an inverter or a gate whose output net is a clock net
 set masters [dict create]
 set gates [dict create]
+set tree_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set clock_output 0
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
   if {!$clock_output} {
     continue
   }
+  lappend tree_cells $inst
   if {[string match ICG* $master]} {
     dict incr gates $master
   } elseif {[string match *fakeram* $master] == 0} {
@@ -97,6 +99,37 @@ foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
   }
 }
 puts [format "TREE slew worst %.1f ps at %s" $worst $worst_pin]
+
+# tree cell inputs
+# reported beside the clock pins and not judged, since the constraints set no slew limit on clock paths and
+# sign-off judges the register clock pins
+set input_limit [expr {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne "" ? $::env(TREE_SLEW_LIMIT) : 60}]
+set input_worst 0.0
+set input_worst_pin ""
+set input_count 0
+set input_over 0
+foreach inst $tree_cells {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} "[$inst getName]/[[$term getMTerm] getName]"]]
+    if {$pin eq "" || [llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    incr input_count
+    set slew [get_property $pin slew_max]
+    if {$slew > $input_limit} {
+      incr input_over
+    }
+    if {$slew > $input_worst} {
+      set input_worst $slew
+      set input_worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "TREE slew tree inputs %d, worst %.1f ps at %s, %d over %s ps" $input_count $input_worst \
+  $input_worst_pin $input_over $input_limit]
 if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
   if {$worst > $::env(TREE_SLEW_LIMIT)} {
     puts [format "TREE-SLEW FAIL %.1f ps over %s ps" $worst $::env(TREE_SLEW_LIMIT)]

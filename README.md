@@ -113,7 +113,7 @@ pending list, of misses that may stand open while work lands, is tb/pending, whi
 | `make picture` | a layout picture (PICTURE_ODB names the database) |
 | `make bumps` | signoff/bumps.toml, the bump feed points on M7 for the drop analysis |
 | `make hold-cells` | hold cells of a tree-stage database by endpoint and endpoint class (HOLD_ODB names another database) |
-| `make clock-tree-report` | tree cells by size, insertion delay, spread and the worst clock-pin slew (TREE_ODB, TREE_SPEF) |
+| `make clock-tree-report` | tree cells by size, insertion delay, spread, the worst clock-pin slew and the slew at the tree cells' inputs (TREE_ODB, TREE_SPEF) |
 | `make macro-clock-offset` | each macro's clock arrival against its input and read registers at FF (MACRO_ODB, MACRO_SPEF) |
 | `make power-estimate` | power by group on the workload's activity from a sign-off activity file, at any stage (POWER_ODB, POWER_ACTIVITY) |
 | `make check-clock-power`, `check-macro-clocks`, `check-clock-slew` | the own checks of the clock network's power, the macro clock gates and the clock-pin slew at SS; each has a `-selftest` |
