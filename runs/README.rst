@@ -58,6 +58,11 @@ t21g  940255a, leaf, copies  clock tree   0 [28]_   0         n/a       +10   n/
 p21   940255a, make signoff  clock tree   0 [29]_   0         n/a       +10   n/a      n/a   79,872    n/a      n/a
 p21   940255a, make signoff  global route 0 [29]_   0         n/a       +10   0        n/a   79,872    n/a      n/a
 p21   940255a, ECO stage     final [29]_  +21       0         n/a       +1.6  0        0     79,872    82,174   12,089
+p21b  dd9684a, ECO stage     final [30]_  +21       0         n/a       +8.4  0        0     79,872    82,197   12,092
+t22a  p21, copies at driver  clock tree   0 [31]_   0         n/a       n/a   n/a      n/a   n/a       n/a      n/a
+t22b  p21, feed buffers      final [31]_  n/a       n/a       n/a       n/a   0        n/a   n/a       n/a      n/a
+t22c  t22a, copies sized     clock tree   0 [31]_   0         n/a       n/a   n/a      n/a   n/a       n/a      n/a
+p22   e8ba55f, make signoff  final [32]_  +21       0         n/a       +8.4  0        0     79,872    82,197   12,092
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -149,6 +154,17 @@ instance count were not taken, and its area is the placer's design area less the
    global routing, detailed route 33,106 to 0, the ECO stage's route 2,286 to 0. Sign-off: 33.16 mW on the workload,
    hold +1.55 ps at FF against the goal of 6 ps (runs/p21_power.rst).
 
+.. [30] p21's routed database through commit dd9684a's ECO stage again, at 11 threads, and signoff run --record: 28
+   checks pass, the goals among them (33.17 mW, hold +8.44 ps at FF), rebuilt failed on the then committed models
+   (runs/p21_power.rst).
+
+.. [31] The tree stage of flow/clock.tcl, one change each to the copied trunk drivers of the macro gates, on p21's
+   placed database at 4 threads; t22b also through routing and the flow's extraction, with the least macro lead
+   +7.1 ps at FF and 216 hold cells at the macro inputs, so none was taken (runs/p22_release.rst).
+
+.. [32] The release run of e8ba55f from an empty build at 11 threads: SIGNOFF PASS with the record compared, every
+   figure and view equal to p21b's, and signoff run --release passes. Release 2.0.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0.

@@ -32,50 +32,49 @@ Commit 8b4f103 folded ECO beam_edge into the main line. rtl/, the model, the tes
 release 1.3's beam index (see RTL freeze below), and the ECO level has left make, CI and sign-off, so releases 1.3
 and 1.3.1 are rebuilt from their own commits.
 
-Release 2.0, a power recovery at release 1.3's function, speed, pins and outline, is not signed off yet. Each SRAM
-wrapper now clocks its macro through a gate of its own, the clock tree's buffers are sized for their loads, u_ingest's
-counters sit behind gates and the engine loop's stages share one gate (specification, Power). Its first full run,
-`make signoff FLOW_CORES=11` from a clean checkout of commit 940255a with build/ empty (run p21,
-runs/p21_power.rst), drew 33.2 mW on the workload against release 1.3.1's 63.6 mW, with 4.4 mW in the clock network
-against 10.2 mW, and missed hold at FF (+1.55 ps against +6 ps). The ECO stage then gained a second hold round after
-its route, and run again on p21's routed database at commit dd9684a (p21b) it gave +8.44 ps. p21b's sign-off passed
-28 checks, the goals among them, and failed rebuilt alone, on the timing models that views/ now holds from it. The
-release itself is a clean `make signoff` of a later commit, which has not been run. Three measurement buffers still
-lead their input registers by -5.1 to +1.1 ps at FF, where release 1.3.1 kept 15.6 ps (README, Open).
+Release 2.0 is commit e8ba55f (doc/release.rst), a power recovery at release 1.3's function, speed, pins and
+outline. Each SRAM wrapper clocks its macro through a gate of its own, the clock tree's buffers are sized for their
+loads, u_ingest's counters sit behind gates and the engine loop's stages share one gate (specification, Power).
+`make signoff FLOW_CORES=11` in a clean checkout of it with build/ empty (run p22, runs/p22_release.rst, 4 h 1 min
+beside a 4-thread trial) ends **SIGNOFF PASS** with the record compared, 30 checks pass, every own script passes, and
+`signoff run --release` on the same build passes. It draws 33.2 mW on the workload against release 1.3.1's
+63.6 mW, with 4.4 mW in the clock network against 10.2 mW, and holds +8.44 ps of hold at FF against the goal of
++6 ps. Three measurement buffers still lead their enable registers by -5.1 to +1.2 ps at FF, where the plan asks for
+release 1.3.1's 15.6 ps, and three attempts to mend it missed (Open).
 
 ## Targets and results
 
 Release 1.3.1's column comes from `make signoff` of commit 602fd9a from an empty build (run p19,
 runs/p19_release.rst), on the database that ECO beam_edge made from release 1.2's, and run p20 at commit df9fa9c
-gave every sign-off figure again. Release 2.0's column is its first full run, p21, with the ECO stage run again on
-its routed database (p21b, runs/p21_power.rst). It is not signed off. Power figures rest on the fakeram views and the
+gave every sign-off figure again. Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO
+stage run again on p21's routed database (runs/p21_power.rst). Power figures rest on the fakeram views and the
 limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0, runs p21 and p21b |
+| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0 (p22; p21 where named) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW (p21b) |
+| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW |
 | Clock network power | at most 8.2 mW (release 2.0) | 10.2 mW | 4.4 mW |
 | Memories' power | none set | 38.1 mW | 13.6 mW |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
 | core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps | met, +21.2 ps; TT +340.2 ps, FF +473.4 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
 | Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) | met, +4,491.6 ps |
-| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | p21: +21.5 ps SS, +8.9 ps TT, **+1.55 ps FF**; p21b: +23.6, +14.3, +8.44 ps, the same in both modes |
-| Hold cells | none set | 3,051 | 1,420 (p21), 1,441 (p21b) |
-| Macro lead over input registers at FF | at least release 1.3.1's (release 2.0) | 15.6 ps least, 31.9 ps mean | **-5.1 ps** least, 24.6 ps mean: missed |
-| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT; at SS **104.2 ps** at one gate's pin in p21, 48.1 ps in p21b |
+| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) |
+| Hold cells | none set | 3,051 | 1,441 (p21: 1,420) |
+| Macro lead over input registers at FF | at least release 1.3.1's (release 2.0) | 15.6 ps least, 31.9 ps mean | **-5.1 ps** least, 24.6 ps mean: missed after three attempts |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin); 69 tree cell inputs over 60 ps at SS (1.3.1: 297) |
 | Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 273 ps at SS; every port buffered |
 | Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst | 34.9 ps, 26.9 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) | 79,872 |
-| Placed instances | about 50,000 planned | 84,059 placed cells | 82,174 |
+| Placed instances | about 50,000 planned | 84,059 placed cells | 82,197 |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.2's byte for byte | the same; abstract equal to release 1.3.1's byte for byte |
 | Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 56.0%, 60.4% |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) | 0.79% (649 of 82,174) |
+| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) | 0.79% (649 of 82,197) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes | the same; chain flush passes |
 | Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW | VDD 0.72%, VSS 0.85% at 33.2 mW |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% | pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | p21: SIGNOFF FAIL, 27 pass, rebuilt and goals (hold) fail; p21b: 28 pass, rebuilt fails on the then committed models |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS (p21: FAIL on rebuilt and hold) |
 
 ## Build and test
 
@@ -158,15 +157,21 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   margin rests on two measurements of how much better the flow's session reads the inputs than sign-off's way does:
   7 ps on p13 (runs/p14_port_hold.rst) and up to 10.0 ps on p16 (runs/p16_release.rst), both at SS.
 * Release 1.3.1 had 3,051 hold cells, most on direct hops between engine-loop stages behind separate clock gates
-  (runs/p16_hold_cells.rst). Release 2.0 puts the loop's stages under one gate, and run p21 ended with 1,420 hold
+  (runs/p16_hold_cells.rst). Release 2.0 puts the loop's stages under one gate, and release 2.0 ends with 1,441 hold
   cells, 89 of them at macro inputs where release 1.3.1 had 1. Its register skew is 159 ps.
-* Release 2.0's macro gates follow the sized tree up to a trunk where their macro's lead is short, and three
-  measurement buffers whose gates share a copied trunk driver at the north edge ended with a lead of -5.1 to +1.1 ps at
-  FF in run p21 (runs/p21_power.rst). The copy's placement has not been changed yet.
+* Release 2.0's macro gates follow the sized tree up to a trunk where their macro's lead is short. Measurement
+  buffers 4 to 6, whose gates share a copied trunk driver at the north edge, lead their enable registers by -5.1 to
+  +1.2 ps at FF (release 2.0), where the plan asks for release 1.3.1's 15.6 ps. Three attempts missed it (trials
+  t22a to t22c, runs/p22_release.rst): the best, t22b, reached +7.1 ps once routed but put 216 hold cells at the
+  macro inputs against 41. A lead of 15.6 ps at the north edge needs a tree built for it. The locked pending list
+  holds only the row `*`, so this miss is listed here and not there.
+* The slew at the clock tree cells' inputs is reported by make clock-tree-report and not judged: 69 of 2,054 read
+  over 60 ps at SS on release 2.0's database, the worst 162.4 ps where an ICGx1 input gate drives its tree's root
+  buffer over 52 um (release 1.3.1: 297 of 2,274, worst 140.1 ps).
 * The flow repairs against constraints/flow.sdc, mode func with scan_en free and the crossings' shift-mode hold. It
   has no repair in mode shift itself.
 * Worst hold at FF is +3.8 ps in release 1.3.1 (+3.6 ps on release 1.2's database), +1.55 ps in run p21 and
-  +8.44 ps in p21b, where release 2.0 is held to +6 ps. The sign-off command's notes report hold inside a block reading 4 to 6 ps worse in
+  +8.44 ps in release 2.0, which is held to +6 ps. The sign-off command's notes report hold inside a block reading 4 to 6 ps worse in
   flat timing of its top level. No flat timing with a top level was
   run here (doc/integration.rst, Hold inside the block at the top level).
 * The RTL's own assertions assume that the reset has acted and can fire from a random start before it (doc/verification.rst).
