@@ -215,7 +215,9 @@ clock edges cycle by cycle. It found no difference.
        its input registers on average than in release 1.3.1 at the tree stage, and 398 macro inputs took a hold cell.
      - The gate takes its clock from the net ahead of the leaf buffer that clocks the input gate.
      - make macro-clock-offset at FF before (release 1.3.1: input registers at least 15.6 ps after the macro at
-       sign-off) and after; hold cells at macro inputs by make hold-cells; run p21.
+       sign-off) and after; hold cells at macro inputs by make hold-cells; runs p21 and p22 and trials t22a to
+       t22c. Not met: release 2.0 leads by -5.1 ps at least (measurement buffers 4 to 6 against their enable
+       registers), with 89 hold cells at the macro inputs; three attempts missed (runs/p22_release.rst).
    * - P3
      - medium
      - Sharing more of the tree between loop stages (trial t16a) gave more hold cells, and the +6 ps target adds
