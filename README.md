@@ -91,7 +91,8 @@ It runs the model's tests, checks that the committed vector cases match their ge
 (removal-only platform, the GDS layer check's self-test, the four-state reset check). `make ci` adds the flow through
 global placement with its checks in modes func and shift, the shift check's fault case, `signoff run --early` on the
 placed database in both modes and the floorplan check's fault cases. That is what .ci/run calls. From a clean
-checkout of commit 4bcf7a5 with an empty HOME and 8 threads it took 1,353 s, with the machine otherwise nearly idle.
+checkout of commit 1a3234a with an empty HOME and 8 threads it took 1,078 s, with the machine otherwise idle, and
+at commit 4bcf7a5 1,353 s.
 At commit dd9684a, with 4 threads and an ECO stage of 11 threads beside it, it took 1,681 s. At commit 5e4ddc5, with the ECO level's
 checks and 8 threads on an idle machine, it took 841 s. The
 pending list, of misses that may stand open while work lands, is tb/pending, which is locked with the testbench.
