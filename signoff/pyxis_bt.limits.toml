@@ -54,10 +54,10 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
-# each macro draws 2.5 mW (256x64) or 4 mW (256x128) at full activity. macro_mw is added to the Liberty's own
-# power, which gives every fakeram about 2.28 mW at 800 MHz (clock pin 2 x 1.345 pJ a cycle, leakage 0.129 mW),
-# so only the remainder is stated here
-macro_mw = { fakeram_256x64 = 0.22, fakeram_256x128 = 1.72 }
+# the static drop assumes each macro at its full-activity draw, 2.5 mW (256x64) or 4 mW (256x128). macro_mw is
+# added to the Liberty's own power, which follows the macro's access rate once its clock is gated and is never
+# below its leakage (0.1289 mW), so each macro is charged at least its full-activity draw at any access rate
+macro_mw = { fakeram_256x64 = 2.372, fakeram_256x128 = 3.872 }
 
 [[goal]]
 figure = "bench_sweep_cycles"  # workload run, FIGURE sweep_cycles
