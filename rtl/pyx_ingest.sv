@@ -180,7 +180,8 @@ module pyx_ingest (
   end
 
   // beat decode
-  assign beat_index = mode == PACKET_START ? 10'd0 : beat_count;
+  // the counter keeps its last sweep's count through configuration packets, so it is read in sweep packets only
+  assign beat_index = mode == PACKET_SWEEP ? beat_count : 10'd0;
   assign beat_pair = beat_index[1:0];
   assign beat_user = beat_index[9:2];
   assign beat_group = {1'b0, beat_index[9:6]};
