@@ -174,9 +174,15 @@ meas_tready is low in these cases.
 * At the last beat of a sweep, until the engine has finished reading the earlier sweep in the same bank.
 * While a configuration packet waits for the engine to become idle.
 * For a few cycles after a stall, while its two-beat skid buffer refills.
+* While the queue of eight measurement writes is full.
 
 With meas_tvalid high and rpt_tready high throughout, back-to-back 256-user sweeps are accepted at one beat per core_clk
-cycle, 1,024 cycles a sweep, and meas_tready stays high in steady state. The engine starts a group of 16 users only when
+cycle, 1,024 cycles a sweep, and meas_tready stays high in steady state. Sweeps of one size in whole groups run at the
+same rate, except one-group sweeps back to back, which lose up to two cycles a sweep. A partial group takes the engine
+64 cycles, so sweeps that end inside a group run at 64 cycles a group. Where whole-group sizes alternate between two
+values, the port loses at most two cycles a sweep (bench run alternating: 27 cycles in 19 sweeps of 256 and 16 users,
+none in 19 sweeps of 256 and 32). A sweep's last beat still waits until the engine has finished the sweep two before
+it, so a short sweep that follows another short one after a long one waits for the rest of the long one. The engine starts a group of 16 users only when
 the 64-word report FIFO can take all of the group's words, so it never stalls inside a group. A long stall of the sink
 therefore stops the engine at a group boundary, then the ingest, then the source.
 
@@ -233,8 +239,14 @@ Collisions and order
 ============================================================ ==========================================================
 Case                                                         Outcome
 ============================================================ ==========================================================
-Engine read and ingest write of the same measurement buffer  The engine's read goes first. The ingest write waits one
-macro in one cycle                                           cycle. This happens only after a stall.
+Engine read and ingest write of the same measurement buffer  The engine's read goes first. The write waits in a queue
+macro in one cycle                                           of eight and lands in order after the writes queued
+                                                             before it, while later beats go to the other macros. The
+                                                             port is not slowed while the queue has room.
+Ingest write to an address that the queue still holds        The write joins the queue behind the older one, so the
+                                                             later write stands.
+Engine read of a user whose write is still queued            Cannot occur. A group starts only when no queued write
+                                                             falls in it.
 Ingest write to a group that the engine has not yet read     The write waits until the engine has read that group of
                                                              the older sweep in the bank.
 Last beat of a sweep into a bank whose earlier sweep is      The beat waits until the engine has finished that sweep,

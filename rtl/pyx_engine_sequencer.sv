@@ -15,6 +15,9 @@ module pyx_engine_sequencer
   output logic       slot_bank,
   output logic [7:0] slot_user,
   output logic       slot_last,
+  output logic       candidate_bank,
+  output logic [3:0] candidate_group,
+  input  logic       candidate_pending,
   output logic       group_released,
   output logic       sweep_released,
   output logic       release_bank,
@@ -49,11 +52,15 @@ module pyx_engine_sequencer
   // next group of the sweep in read_bank
   assign remaining = bank_users[read_bank] - {1'b0, next_group, 4'd0};
 
+  // a group waits for the measurement writes into it that the buffers still hold
+  assign candidate_bank = read_bank;
+  assign candidate_group = next_group;
+
   always_ff @(posedge clock) begin
     if (reset)
       candidate_ready <= 1'b0;
     else
-      candidate_ready <= bank_busy[read_bank] && !init_active;
+      candidate_ready <= bank_busy[read_bank] && !init_active && !candidate_pending;
   end
 
   always_ff @(posedge clock) begin

@@ -37,6 +37,9 @@ module pyxis_bt (
   logic          slot_bank;
   logic [7:0]    slot_user;
   logic [63:0]   read_data;
+  logic          candidate_bank;
+  logic [3:0]    candidate_group;
+  logic          candidate_pending;
 
   logic          buffer_write_valid;
   logic [1:0]    buffer_write_pair;
@@ -114,11 +117,15 @@ module pyxis_bt (
 
   pyx_meas_buffers u_meas_buffers (
     .clock             (core_clk),
+    .reset             (core_reset),
     .test_enable       (scan_en),
     .slot_valid        (slot_valid),
     .slot_pair         (slot_pair),
     .slot_bank         (slot_bank),
     .slot_user         (slot_user),
+    .candidate_bank    (candidate_bank),
+    .candidate_group   (candidate_group),
+    .candidate_pending (candidate_pending),
     .buffer_write_valid(buffer_write_valid),
     .buffer_write_pair (buffer_write_pair),
     .buffer_write_bank (buffer_write_bank),
@@ -148,30 +155,33 @@ module pyxis_bt (
 
   // tracking
   pyx_engine u_engine (
-    .clock         (core_clk),
-    .reset         (core_reset),
-    .test_enable   (scan_en),
-    .bank_busy     (bank_busy),
-    .bank_users    (bank_users),
-    .group_released(group_released),
-    .sweep_released(sweep_released),
-    .release_bank  (release_bank),
-    .engine_idle   (engine_idle),
-    .init_active   (init_active),
-    .init_address  (init_address),
-    .slot_valid    (slot_valid),
-    .slot_pair     (slot_pair),
-    .slot_bank     (slot_bank),
-    .slot_user     (slot_user),
-    .angle_valid   (angle_valid),
-    .angle         (angle),
-    .noise_strobe  (noise_strobe),
-    .noise_terms   (noise_terms),
-    .report_valid  (report_valid),
-    .report_word   (report_word),
-    .report_last   (report_last),
-    .fifo_free     (fifo_free),
-    .close_pending (close_pending)
+    .clock            (core_clk),
+    .reset            (core_reset),
+    .test_enable      (scan_en),
+    .bank_busy        (bank_busy),
+    .bank_users       (bank_users),
+    .group_released   (group_released),
+    .sweep_released   (sweep_released),
+    .release_bank     (release_bank),
+    .engine_idle      (engine_idle),
+    .init_active      (init_active),
+    .init_address     (init_address),
+    .slot_valid       (slot_valid),
+    .slot_pair        (slot_pair),
+    .slot_bank        (slot_bank),
+    .slot_user        (slot_user),
+    .candidate_bank   (candidate_bank),
+    .candidate_group  (candidate_group),
+    .candidate_pending(candidate_pending),
+    .angle_valid      (angle_valid),
+    .angle            (angle),
+    .noise_strobe     (noise_strobe),
+    .noise_terms      (noise_terms),
+    .report_valid     (report_valid),
+    .report_word      (report_word),
+    .report_last      (report_last),
+    .fifo_free        (fifo_free),
+    .close_pending    (close_pending)
   );
 
   // report path
