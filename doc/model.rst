@@ -34,6 +34,7 @@ combiner_stages(beat, calibration)       as above                             ev
 update(context, z, pair, config)         Context, z, pair 0 to 3, NoiseTerms  new Context and accept
 update_stages(context, z, pair, config)  as above                             predicted context, y, S, e, i, K0, K1, updated
                                                                               context, G, accept and the selected context
+gain_reciprocal(S, table)                S and RECIP                          e, i and the gain's reciprocal s
 report_word(user, axis, context, accept) context after the second update      rpt_tdata
 closing_word()                                                                Report(tlast=1, tdata=0)
 Context.word(), Context.from_word(word)                                       track store word (128 bits)
@@ -81,35 +82,55 @@ Reciprocal table size
 
 The study (model/study_reciprocal.py) runs the fixed-point data path with reciprocal tables of 6, 7, 8 and 9 index bits,
 used by both the combiner and the engine, against a floating-point Kalman filter with the same predict, gate and age
-rules. The floating-point filter takes its angle from the same beats and calibration words, without rounding or limits.
-The tracks are four synthetic scenes of 256 users from the generator of the vector cases, without the users far from
-boresight, under the default noise terms. The error is the filtered angle of each axis after its second update against
-the true angle, over sweeps 4 to 19. A track counts as lost once it is a beam or more off, and the RMS figures use only
-the 2,030 tracks that no filter lost.
+rules. The engine's gain takes 2^16 - 1 - f below m = 1 + 2^-8 with every table size (specification, Reciprocal
+table). The floating-point filter takes its angle from the same beats and calibration words, without rounding or
+limits. The tracks are four synthetic scenes of 256 users from the generator of the vector cases, without the users far
+from boresight, under the default noise terms. The error is the filtered angle of each axis after its second update
+against the true angle, over sweeps 4 to 19. A track counts as lost once it is a beam or more off, and the RMS figures
+use only the tracks that no filter lost.
 
-Result of ``python3 model/study_reciprocal.py`` (2,023 of 2,048 tracks held by every filter):
+Result of ``python3 model/study_reciprocal.py`` (2,029 of 2,048 tracks held by every filter):
 
 ================= =========== ================= ======================
 Filter            Tracks lost RMS error (beams) RMS from float (beams)
 ================= =========== ================= ======================
-one measurement               0.06318
-floating point    18          0.01657           0
-6-bit table       17          0.01677           0.00314
-7-bit table       18          0.01669           0.00202
-8-bit table       19          0.01922           0.01029
-9-bit table       18          0.01664           0.00181
+one measurement               0.06313
+floating point    18          0.01656           0
+6-bit table       15          0.01655           0.00142
+7-bit table       19          0.01666           0.00098
+8-bit table       16          0.01655           0.00089
+9-bit table       18          0.01660           0.00070
 ================= =========== ================= ======================
 
-Every table size tracks within the measurement noise, at about a quarter of the single-measurement error. The spread
-between sizes does not fall with the table's precision. It comes from a few tracks in which one gate decision falls the
-other way and the track then runs on a different path, so the 8-bit row's larger figure is not a measure of its
-precision. The study was run once, with the seeds of the vector cases, and no other seeds were tried. A table of 8
-bits keeps the reciprocal error at 2^-9, an order of magnitude below the angle noise, and costs about 256 x 16 bits of
-logic in each unit.
-
-The interval of a table entry limits its relative error to 2^-9, at the low end of the mantissa, and the rounding of
-the entry adds 2^-17.
+Every table size tracks within the measurement noise, at about a quarter of the single-measurement error, and the
+distance from the floating-point filter falls with the table's precision. The counts of lost tracks differ by a few
+tracks in which one gate decision falls the other way. The study was run once, with the seeds of the vector cases, and
+no other seeds were tried. A table of 8 bits costs about 256 x 16 bits of logic in each unit.
 
 The lost tracks do not depend on the table. An interference outlier in the first two sweeps of a track passes the
 gate, which is still wide after acquisition, and its correction sets a wrong rate. The gate then rejects the next
 measurements, the rate is never corrected, and the track coasts until its age reaches 255, when it is acquired again.
+
+Gain near a power of two
+------------------------
+
+An acquisition's S lies just above a power of two, where the table alone is 2^-9 off, and its innovation is ungated.
+``python3 model/study_reciprocal.py --gain`` measures the gain's reciprocal over m and takes, for three gains, the
+acquisition of a still user from the default covariance at every beam of the codebook with an exact measurement, and
+then ten scenes of 128 moving tracks. Each track starts unacquired at an angle drawn evenly from -110 to +110 beams,
+moves at a rate drawn evenly from -0.3 to +0.3 beam a sweep, and sees noise drawn evenly from -0.08 to +0.08 beam on
+each pair, under the default noise terms, for 40 sweeps. A track is lost when its beam index is more than one off the
+true beam in any sweep from the ninth.
+
+============================ ========================== ==================== ===========
+Gain                         Worst first error (beams)  Second measurement   Tracks lost
+============================ ========================== ==================== ===========
+table alone (release 2.0)    0.2500                     fails the gate       72
+2^16 - 1 - f near m = 1      0.0410                     passes               0
+exact P / S                  0.0391                     passes               0
+============================ ========================== ==================== ===========
+
+The reciprocal's relative error is at most 2^-15.0 for m below 1 + 2^-8 and 2^-9.0 above it, largest just above
+m = 1 + 2^-8. The first error of an exact gain is R / S of the measurement, about 0.04 beam at the codebook's edge, and
+the block's arithmetic adds 0.002 beam to it. With the table alone, the acquisition's error becomes a false rate in the next
+sweep, which the gate then holds.

@@ -64,9 +64,24 @@ k+2 land in groups that were released about 1,000 cycles earlier. A sweep bounda
 Engine read against ingest write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each measurement buffer macro takes one access a cycle. When the engine's read and the ingest's write select the same
-macro, the read goes first and the write waits a cycle. In steady state the two work on different banks, and the case
-arises only after a stall.
+Each measurement buffer macro takes one access a cycle, and the engine's read always goes first. In steady state the
+engine and the ingest work on different banks. They share a bank when the ingest writes released groups of the bank
+that the engine is still reading, which happens after a shorter sweep and after a stall of the sink. The engine then
+reads macro (pair p, bank) in 16 consecutive slots of each group, while the ingest's beats come one a cycle for pairs
+0, 1, 2, 3 in turn, so four or five of them meet that run of reads.
+
+u_meas_buffers holds such writes in a queue of eight entries (pair, bank, user, data). In each cycle:
+
+* the queue's oldest entry is written if the engine does not read its macro in that cycle,
+* the ingest's write goes directly to its macro if the engine does not read that macro, the queue's entry is not
+  written to it and no queued entry holds the same address, and otherwise into the queue,
+* the ingest's write is granted if it goes directly or the queue has room.
+
+Two macros can therefore be written in one cycle, never one that the engine reads, and the port keeps one beat a cycle
+while the queue has room. Writes to one address land in the order of the stream, which matters where a packet ends
+before its first user is whole and the next sweep writes the same addresses again. A group starts only when
+no queued entry falls in it (same bank, user in the group), so the engine never reads a user whose write is still
+queued. In the whole-group patterns of the bench run alternating the queue never filled.
 
 Arithmetic
 ----------
@@ -81,7 +96,18 @@ Reciprocal table
 RECIP[i] = floor((2^26 / (2i + 513) + 1) / 2) for i = 0 .. 255, which is 2^25 / (2i + 513) rounded to nearest, a 16-bit
 value from 32,800 to 65,408. For a mantissa m in [1, 2) whose top eight fraction bits are i, RECIP[i] approximates
 2^16 / m at the centre of the interval. The relative error is below 2^-17 from the table's rounding plus 2^-9 from the
-interval, reached at m = 1, which the reference model shows is well inside the angle noise (see Sizing of the reciprocal).
+interval, reached at the interval's lower edge and largest at m = 1.
+
+The combiner uses RECIP[i] alone. The engine's gain takes the 16 fraction bits f of m instead, and its reciprocal is
+
+* 2^16 - 1 - f where f < 2^8 (m below 1 + 2^-8, i = 0), with a relative error below 2^-15,
+* RECIP[f >> 8] elsewhere, with the error above, up to 2^-9 just above m = 1 + 2^-8.
+
+An acquisition's S lies in the first range for every R below 2^15 (0.03 beam^2, against the default 2621): 2^23 + R from
+the default covariance, 2^24 - 1 + R after a track has coasted to the covariance limit. Its innovation is ungated and can span the codebook, where 2^-9 of gain error would
+put the angle up to a quarter of a beam off the measurement. Inside the gate the innovation is at most a few standard
+deviations of S, and 2^-9 of it is far below the angle noise. The reference model's study (see Sizing of the
+reciprocal) gives the errors reached.
 
 Combiner
 ~~~~~~~~
@@ -136,8 +162,9 @@ Step   Definition
        sum gives 0), P01' = sat_s(P01 + P11, 24), P11' = sat_u(P11 + q1, 24). Second update, or age 255:
        a' = a, P' = P. In all cases r' = r.
 2      y = sat_s(z - a', 24), S = P00' + R (25 bits)
-3      e = floor(log2(S)), i = bits 23:16 of S << (24 - e). For S = 0, e = 0 and i = 0.
-4      K0 = sat_u(P00' RECIP[i] >> (e - 2), 19), K1 = sat_s(asr(P01' RECIP[i], e - 2), 20), 18 fraction bits.
+3      e = floor(log2(S)), f = bits 23:8 of S << (24 - e), i = f >> 8. For S = 0, e = 0 and f = 0.
+       s = 2^16 - 1 - f if i = 0, else RECIP[i] (Reciprocal table).
+4      K0 = sat_u(P00' s >> (e - 2), 19), K1 = sat_s(asr(P01' s, e - 2), 20), 18 fraction bits.
        For e < 2 the shift is to the left by 2 - e.
 5      a_n = sat_s(a' + asr(K0 y, 18), 24), r_n = sat_s(r' + asr(K1 y, 18), 24),
        P00_n = sat_u(asr(K0 R, 18), 24), P01_n = sat_s(asr(K1 R, 18), 24), P11_n = sat_u(P11' - asr(K1 P01', 18), 24)
@@ -149,8 +176,9 @@ Step   Definition
 P00_n = K0 R and P01_n = K1 R are (1 - K0) P00' and (1 - K0) P01' written without a subtraction. y^2 has 32 fraction
 bits and S has 20, so G carries the factor 2^12 of the comparison y^2 <= gamma S. An age of 255 marks a track that has
 never been acquired or has coasted for 255 sweeps. It skips the predict and takes its next measurement without the
-gate. With the default covariance this sets the angle to the measurement and leaves the rate and P01 at zero, so the
-rate is first estimated from the next sweep's angle. Had the predict run, P01' = P11 would have set the rate to about
+gate. With the default covariance this sets the angle to within R / S of the measurement (0.04 beam at the codebook's
+edge with the default R, inside the angle noise), so the same sweep's second measurement passes the gate, and leaves the
+rate and P01 at zero, so the rate is first estimated from the next sweep's angle. Had the predict run, P01' = P11 would have set the rate to about
 a ninth of the first innovation, and a user far from angle 0 would then fail the gate in every later sweep.
 
 The eight products of one update are K0, K1, K0 y, K1 y, K0 R, K1 R, K1 P01' and y^2 (MULTIPLIER_COUNT = 8).
@@ -173,8 +201,8 @@ S0       context select (track store or loop output), R, q0 and q1 of the pair a
 S1       predict adds, angle z taken from the combiner's output register
 S2       innovation y, S = P00' + R
 S3       leading-one position of S, first half of y^2
-S4       table index, second half of y^2, gate threshold shifts
-S5       reciprocal table, low half of G
+S4       fraction f of S below its leading one, second half of y^2, gate threshold shifts
+S5       reciprocal (table, or 2^16 - 1 - f below 1 + 2^-8), low half of G
 S6, S7   K0 and K1 products, high half of G, G limited
 S8       variable shift and limit of K0 and K1
 S9, S10  K0 y, K1 y, K0 R, K1 R, K1 P01'
@@ -235,7 +263,9 @@ group_released, sweep_released   u_engine, ingest  engine finished reading a gro
 engine_idle                      u_engine, ingest  no busy bank, no slot in flight, every track write done
 slot_valid, slot_pair,           u_engine, buffers slot issued this cycle (registered), with its pair, bank and user
 slot_bank, slot_user             and combiner
-buffer write request, grant      u_ingest, buffers write of one beat, granted unless the engine reads the same macro
+buffer write request, grant      u_ingest, buffers write of one beat, granted when it goes to its macro or the queue has room
+candidate_bank, candidate_group  u_engine, buffers bank and group that the engine starts next
+candidate_pending                buffers, u_engine a queued write falls in that group, so the group waits
 calibration write                u_ingest, comb.   one calibration word to store (pair, user), only while engine_idle
 noise strobe, noise terms        u_ingest, engine  all noise terms at once, at the end of a valid noise packet
 angle_valid, angle               u_combiner, eng.  z of the slot issued 18 cycles earlier

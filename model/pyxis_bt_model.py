@@ -71,6 +71,18 @@ def normalise(value, top, table):
     return exponent, index
 
 
+def gain_reciprocal(value, table):
+    # near a power of two the table is 2^-9 off, too coarse for an acquisition's ungated innovation, so below
+    # m = 1 + 2^-8 the reciprocal is 2^16 - 1 - f, with f the 16 bits below the leading one
+    index_bits = len(table).bit_length() - 1
+    exponent = max(value.bit_length() - 1, 0)
+    fraction = field(value << (40 - exponent), 24, 16)
+    index = fraction >> (16 - index_bits)
+    if fraction < 256:
+        return exponent, index, 65535 - fraction
+    return exponent, index, table[index]
+
+
 # words on the stream and in the stores
 
 def beat_word(a_i, a_q, b_i, b_q):
@@ -242,10 +254,9 @@ def update_stages(context, z, pair, config, table=RECIP):
     # innovation
     y = sat_s(z - predicted.angle, 24)
     s = predicted.p00 + r
-    exponent, index = normalise(s, 24, table)
+    exponent, index, recip = gain_reciprocal(s, table)
 
     # gain
-    recip = table[index]
     k0 = sat_u(shift_left(predicted.p00 * recip, 2 - exponent), 19)
     k1 = sat_s(shift_left(predicted.p01 * recip, 2 - exponent), 20)
 

@@ -1,15 +1,23 @@
 import argparse
 import math
+import random
 
 from make_cases import Scene, configured
 from pyxis_bt_model import (
     AXES,
+    DEFAULT_CONTEXT,
+    RECIP,
     NoiseTerms,
     PyxisBT,
+    beam_index,
+    gain_reciprocal,
     reciprocal_table,
+    sat_s,
     split_word,
     sweep_packet,
+    update,
 )
+import pyxis_bt_model
 
 
 INDEX_BITS = (6, 7, 8, 9)
@@ -97,6 +105,90 @@ def float_angles(calibration, sweeps, noise):
     return angles
 
 
+def table_only(value, table):
+    exponent, index, _ = gain_reciprocal(value, table)
+    return exponent, index, table[index]
+
+
+def exact_gain(value, table):
+    # 2^(16 + e) / S rounded, so that p00 * recip * 2^(2 - e) is P00 / S in units of 2^-18
+    exponent, index, _ = gain_reciprocal(value, table)
+    return exponent, index, ((1 << (17 + exponent)) // max(value, 1) + 1) // 2
+
+
+def reciprocal_error(low, high, table):
+    worst, where = 0.0, low
+    for step in range(4096):
+        value = (1 << 23) + ((high - low) * step // 4096 + low)
+        exponent, _, recip = gain_reciprocal(value, table)
+        error = abs(recip * value / 2 ** (16 + exponent) - 1)
+        if error > worst:
+            worst, where = error, value / 2**23
+    return worst, where
+
+
+def moving_tracks(gain, scenes, tracks, sweeps, seed):
+    # each track starts unacquired, the truth moves at a constant rate, and every pair sees its own noise
+    saved = pyxis_bt_model.gain_reciprocal
+    pyxis_bt_model.gain_reciprocal = gain
+    noise = NoiseTerms()
+    lost = 0
+    try:
+        for scene in range(scenes):
+            draw = random.Random(seed + scene)
+            for _ in range(tracks):
+                start = draw.uniform(-110, 110)
+                rate = draw.uniform(-0.3, 0.3)
+                context = DEFAULT_CONTEXT
+                off = False
+                for k in range(sweeps):
+                    truth = start + rate * k
+                    for pair in (0, 1):
+                        z = sat_s(round((truth + draw.uniform(-0.08, 0.08)) * 2**16), 24)
+                        context, _ = update(context, z, pair, noise)
+                    next_beam = beam_index(context)
+                    next_beam = next_beam - 256 if next_beam > 127 else next_beam
+                    if k >= 8 and abs(next_beam - math.floor(truth + rate + 0.5)) > 1:
+                        off = True
+                lost += off
+    finally:
+        pyxis_bt_model.gain_reciprocal = saved
+    return lost
+
+
+def acquisition_errors(gain):
+    saved = pyxis_bt_model.gain_reciprocal
+    pyxis_bt_model.gain_reciprocal = gain
+    worst, passed = 0, True
+    try:
+        for beams in range(-128, 128):
+            z = sat_s(beams << 16, 24)
+            first, _ = update(DEFAULT_CONTEXT, z, 0, NoiseTerms())
+            _, accept = update(first, z, 1, NoiseTerms())
+            worst = max(worst, abs(first.angle - z))
+            passed = passed and accept
+    finally:
+        pyxis_bt_model.gain_reciprocal = saved
+    return worst, passed
+
+
+def gain_study(args):
+    print("reciprocal error of the gain, m = S / 2^e")
+    for low, high, label in ((0, 1 << 15, "1 <= m < 1 + 2^-8"), (1 << 15, 1 << 23, "1 + 2^-8 <= m < 2")):
+        worst, where = reciprocal_error(low, high, RECIP)
+        print(f"  {label:<22} worst {worst:.3e} (2^{math.log2(worst):.2f}) at m = {where:.6f}")
+    print("acquisition from the default covariance at every beam of the codebook, then an exact second measurement")
+    print(f"{'gain':<28}{'worst first error (beams)':>27}{'second passes':>15}{'tracks lost':>13}")
+    for name, gain in (("table alone", table_only), ("table, 2^16 - 1 - f near 1", gain_reciprocal),
+                       ("exact P / S", exact_gain)):
+        worst, passed = acquisition_errors(gain)
+        lost = moving_tracks(gain, args.scenes_moving, 128, 40, args.seed)
+        print(f"{name:<28}{worst / 2**16:>27.4f}{str(passed):>15}{lost:>13}")
+    print(f"tracks lost: {args.scenes_moving} scenes of 128 tracks, start -110 to +110 beams, rate -0.3 to +0.3 beam "
+          f"a sweep, noise -0.08 to +0.08 beam on each pair, 40 sweeps, lost when the beam index is more than one off "
+          f"from sweep 8 on")
+
+
 def main():
     parser = argparse.ArgumentParser(description="reciprocal table size against angle error")
     parser.add_argument("--users", type=int, default=256)
@@ -104,7 +196,13 @@ def main():
     parser.add_argument("--settle", type=int, default=4)
     parser.add_argument("--seed", type=int, default=707)
     parser.add_argument("--scenes", type=int, default=4)
+    parser.add_argument("--gain", action="store_true", help="the gain's reciprocal near a power of two")
+    parser.add_argument("--scenes-moving", type=int, default=10)
     args = parser.parse_args()
+
+    if args.gain:
+        gain_study(args)
+        return
 
     noise = NoiseTerms()
     names = ["floating point"] + [f"{index_bits}-bit table" for index_bits in INDEX_BITS]

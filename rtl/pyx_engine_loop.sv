@@ -170,7 +170,7 @@ module pyx_engine_loop
   track_context_t     held_s4;
   logic signed [23:0] innovation_s4;
   logic [4:0]         exponent_s4;
-  logic [7:0]         index_s4;
+  logic [15:0]        fraction_s4;
   logic [39:0]        gate_term0_s4;
   logic [39:0]        gate_term1_s4;
   logic [15:0]        noise_r_s4;
@@ -188,7 +188,7 @@ module pyx_engine_loop
     held_s4 <= held_s3;
     innovation_s4 <= innovation_s3;
     exponent_s4 <= exponent_s3;
-    index_s4 <= 8'({variance_s3, 8'd0} >> exponent_s3);
+    fraction_s4 <= 16'({variance_s3, 16'd0} >> exponent_s3);
     gate_term0_s4 <= gate_enable0 ? {15'd0, variance_s3} << gate_shift0 : '0;
     gate_term1_s4 <= gate_enable1 ? {15'd0, variance_s3} << gate_shift1 : '0;
     noise_r_s4 <= noise_r_s3;
@@ -207,10 +207,16 @@ module pyx_engine_loop
   logic [46:0]        square_s5;
   logic [15:0]        noise_r_s5;
 
+  logic [15:0]        table_value;
+
   pyx_recip_table u_recip_table (
-    .index(index_s4),
-    .value(reciprocal)
+    .index(fraction_s4[15:8]),
+    .value(table_value)
   );
+
+  // an acquisition's S lies just above a power of two, where the table is 2^-9 off and the innovation is ungated.
+  // Below 1 + 2^-8 the reciprocal 2^16 / m is taken as 2^16 - 1 - f instead, which is within two units
+  assign reciprocal = fraction_s4[15:8] == 8'd0 ? {8'hff, ~fraction_s4[7:0]} : table_value;
 
   // y^2 is at most 2^46
   always_ff @(posedge loop_clock) begin

@@ -24,6 +24,7 @@ from pyxis_bt_model import (  # noqa: E402
     combiner,
     combiner_stages,
     expect_lines,
+    gain_reciprocal,
     noise_packet,
     packet,
     read_stim,
@@ -113,10 +114,10 @@ def test_first_update_from_defaults():
     assert stages.predicted == DEFAULT_CONTEXT
     assert stages.s == 8_388_608 + 2621
     assert (stages.exponent, stages.index) == (23, 0)
-    assert stages.k0 == 8_388_608 * 65408 >> 21
+    assert stages.k0 == 8_388_608 * 65515 >> 21
     assert stages.k1 == 0
     assert stages.accept
-    assert stages.context == Context(0, 0, 2615, 0, 1_048_576, 0)
+    assert stages.context == Context(0, 0, 2620, 0, 1_048_576, 0)
 
 
 def test_far_user_acquires():
@@ -225,7 +226,7 @@ def limits_reached(updates):
         stages = update_stages(context, z, pair, config)
         predicted = stages.predicted
         axis = pair // 2
-        recip = RECIP[stages.index]
+        recip = gain_reciprocal(stages.s, RECIP)[2]
         sums = [
             ("innovation", z - predicted.angle, 24, True),
             ("k0", shift_left(predicted.p00 * recip, 2 - stages.exponent), 19, False),
@@ -412,3 +413,22 @@ def test_cases_are_current(name):
     folder = ROOT / "tests" / "cases" / name
     assert (folder / "stim.hex").read_text() == stim
     assert (folder / "expect.hex").read_text() == expect
+
+
+def test_gain_reciprocal_near_one():
+    # an acquisition's S lies just above a power of two, where the table alone is 2^-9 off
+    for value in range(1 << 23, (1 << 23) + (1 << 15), 7):
+        exponent, _, recip = gain_reciprocal(value, RECIP)
+        assert abs(recip * value / 2 ** (16 + exponent) - 1) <= 2**-15
+    assert gain_reciprocal((1 << 23) + 2621, RECIP) == (23, 0, 65515)
+    assert gain_reciprocal((1 << 23) + (1 << 15), RECIP) == (23, 1, RECIP[1])
+
+
+def test_acquisition_far_from_boresight():
+    # the first measurement of an unacquired track lands within the angle noise, and the exact second one passes
+    for beams in (-126, -64, 64, 126):
+        z = beams << 16
+        first, _ = update(DEFAULT_CONTEXT, z, 0, NoiseTerms())
+        assert abs(first.angle - z) < 3277
+        _, accept = update(first, z, 1, NoiseTerms())
+        assert accept
