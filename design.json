@@ -44,7 +44,12 @@
       "+test=core_reset",
       "+test=sched_reset",
       "+test=reset_min +seed=6",
-      "+test=beam_edge"
+      "+test=beam_edge",
+      "+test=beat_count",
+      "+test=acquisition",
+      "+test=alternating",
+      "+test=alternating_stall",
+      "+test=write_order"
     ]
   },
   "spec": "doc/specification.rst",

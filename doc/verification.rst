@@ -5,13 +5,12 @@ The block is verified against the reference model (model/pyxis_bt_model.py) by a
 tb/pyxis_bt_tb.sv, written from the specification and the interface description. The model writes the stimulus and
 the expected report words of each vector case under tests/cases. The bench drives the ports only, compares every report
 word with the expected list, and checks the port rules with assertions. Sign-off runs the bench on the RTL and, once the
-layout exists, on the synthesised and the final netlists. The testbench and the stimulus and expected files of every
-case are locked as release 1.3 ran them, and sign-off's lock check fails on any change to them.
+layout exists, on the synthesised and the final netlists.
 
 Bench runs
 ----------
 
-Each of the ten runs is one plusargs entry of design.json. Together they take about 5 s of Verilator simulation.
+Each of the fifteen runs is one plusargs entry of design.json. Together they take about 10 s of Verilator simulation.
 
 ===================== ===================================================================================================
 Run                   What it checks
@@ -40,7 +39,32 @@ beam_edge             Case beam_edge, 542 words whose sums meet both codebook ed
                       angle. Every word, and each word's beam field against the limit of angle plus rate taken from
                       the word itself. Prints the words of each of these eleven kinds and
                       ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
+beat_count            Cases beat_count and beat_count_reset, source always valid and sink always ready, with a core
+                      reset alone after the 1,023rd beat of the last sweep. Every word. The moved offsets of users 0
+                      to 15 on pair 0 appear in their azimuth angles (within 0.1 beam), and no word after the noise
+                      packet with both gate terms off has gate 1. A beat offered during the reset is taken in the
+                      first ready cycle.
+acquisition           Case acquisition. Every word, and the first and second report of every user and axis have the
+                      angle within 3,277 units (0.05 beam, the angle noise at the default R) of the measurement and gate
+                      1, and the second a rate within 1/32 beam a sweep. Prints ``FIGURE acquisition_error_units N``
+                      and ``FIGURE acquisition_rate_units N``, the largest of each.
+alternating           Case alternating, source always valid and sink always ready. Every word, and each run of 19
+                      sweeps may lose at most 4 cycles a sweep against its beat count, from the first beat accepted
+                      to the last (a group waits for its release, a last beat for its bank and the engine for its
+                      start, about 2 cycles a sweep in all). Prints the cycles of each run.
+alternating_stall     Case alternating_stall with a 4 us sink stall from beat 513 of the second 256-user sweep, while
+                      the engine reads the first one in the same bank. Every word, the source held for at least 1,000
+                      cycles, and at most 120 cycles lost after the stall ends plus 4 for each later sweep. Prints
+                      ``FIGURE alternating_stall_lost_cycles N``.
+write_order           Case write_order, source always valid and sink always ready. Every word.
 ===================== ===================================================================================================
+
+Each of the last five runs covers one repair of release 2.1 and was seen to fail before it. On release 2.0's RTL,
+beat_count fails at word 512 (``014000fff8000ab4`` where the model gives ``01000200fc010fd5``), acquisition with 688
+of 1,024 reports off (``00007e00007dc100`` for z = ``7e0000``), alternating with 8,118 cycles lost in the 19 sweeps of
+256 and 16 users, and alternating_stall with 1,798 cycles lost after the stall. write_order fails on a first form of
+the measurement-buffer queue, without its check for a queued address, at word 97 (``000000ffd7003dd4`` where the
+model gives ``000000ffd6003ce1``).
 
 The limit changes the expected words of extremes as well. Release 1.3, in which this bench and its cases were patches
 of the ECO level, checked in CI that the runs beam_edge and extremes fail on release 1.2's RTL, with
@@ -61,7 +85,7 @@ rpt_tlast only on an elevation word or a closing word. The first word after ever
 control output is unknown after reset. A watchdog fails a run with no beat or word for 20 us.
 
 The RTL holds local assertions as well: no measurement-buffer macro and no track store sees two accesses in a cycle, no
-FIFO write when full, no report word while a closing word waits, no group start without credit, and the second update
+engine read of a measurement-buffer address that the write queue holds, no FIFO write when full, no report word while a closing word waits, no group start without credit, and the second update
 of an axis takes the loop output of the first.
 
 Mutants

@@ -8,7 +8,9 @@ from pathlib import Path
 
 from pyxis_bt_model import (
     DEFAULT_CALIBRATION,
+    GROUP_USERS,
     PAIRS,
+    SWEEP_BEATS_MAX,
     USERS,
     NoiseTerms,
     PyxisBT,
@@ -295,7 +297,7 @@ def engine_limits():
 
     # P11 leaves the acquisition at 1.0 and grows by q1 = 1/16 a sweep, so only the 241st predict after it
     # passes 16, at age 240. R = 0 on the second pair then empties P00 and P01 and leaves P11 near 12.
-    beats += noise_packet(NoiseTerms(r=(2000, 0, 2000, 0), q1=(65535, 65535), k0=15, k1=15))
+    beats += noise_packet(NoiseTerms(r=(2250, 0, 2250, 0), q1=(65535, 65535), k0=15, k1=15))
     beats += sweep_packet([quiet] * 4)
 
     # jump to the opposite full-scale angle: both updates of an axis now correct the rate by about 2/3 of a
@@ -389,7 +391,7 @@ def lowest_measurement(context, pair, noise, goal, target, reach=None):
     # the update is monotone in z between the gate's limits, which an acquisition does not have
     if reach is None:
         reach = 1 << 23 if context.age == 255 else 1 << 22
-    centre = context.angle + context.rate
+    centre = sat_s(context.angle + context.rate, 24)
     low = max(centre - reach, BOTTOM)
     high = min(centre + reach, TOP)
     while low < high:
@@ -475,7 +477,7 @@ def full_rate_tracks(block):
     block.run(opening)
     beats += opening
     beats += user_zero_sweep(block, [steered_rate(block, 0, EDGE - BEAM // 4),
-                                     steered_rate(block, 1, -EDGE + 3 * BEAM // 16)])
+                                     steered_rate(block, 1, block.track[1][0].rate - predicted(1) + BEAM // 256)])
     return beats
 
 
@@ -620,6 +622,170 @@ def case_beam_edge():
     return beats
 
 
+# beat counter after a sweep of 1,023 beats
+
+# slope 0 puts pair 0 of users 0 to 15 at 1 + u/16 beams whatever the beat. That lies inside the gate that
+# P11 = 1 beam^2 opens in the sweep after an acquisition and outside the one that pair 1 then meets, so the
+# azimuth report lands on the calibrated angle. A stale word would leave it near boresight.
+MOVED_TOLERANCE = BEAM // 10
+CLOSED_GATE = NoiseTerms(r=(100, 200, 300, 400), en0=0, en1=0)
+
+
+def moved_angle(user):
+    return 256 + 16 * user
+
+
+def moved_pair_zero():
+    return [calibration_word(16384, 0, 0, moved_angle(user)) for user in range(GROUP_USERS)]
+
+
+def open_sweep(scene):
+    # tlast on pair 2 of user 255 closes a sweep of 255 users and leaves 1,023 in the beat counter
+    return sweep_packet(scene.sweep()[: SWEEP_BEATS_MAX - 1])
+
+
+def beat_count_parts():
+    scene = Scene(707, boresight=True)
+    before = open_sweep(scene)
+    before += calibration_packet(0, 0, moved_pair_zero())
+    before += sweep_packet(scene.sweep(GROUP_USERS))
+    before += open_sweep(scene)
+    before += noise_packet(CLOSED_GATE)
+    before += sweep_packet(scene.sweep(2 * GROUP_USERS))
+
+    # the testbench resets the core after the 1,023rd beat of this sweep, so its last beat is discarded
+    cut = scene.sweep()
+    before += [(0, 0, word) for word in cut[:-1]]
+    after = [(0, 1, cut[-1])]
+    after += calibration_packet(0, 0, moved_pair_zero())
+    after += noise_packet(CLOSED_GATE)
+    after += sweep_packet(scene.sweep(2 * GROUP_USERS))
+    return before, after
+
+
+def sweep_words(reports):
+    sweeps = [[]]
+    for tlast, word in reports:
+        sweeps[-1].append(word)
+        if tlast:
+            sweeps.append([])
+    return sweeps[:-1]
+
+
+def check_moved_angles(words):
+    for word in words:
+        user = word >> 56
+        if word >> 55 & 1 == 0 and user < GROUP_USERS:
+            assert abs(signed_field(word, 0, 24) - moved_angle(user) * 256) <= MOVED_TOLERANCE, hex(word)
+
+
+def check_closed_gate(words):
+    assert all(word >> 54 & 1 == 0 for word in words)
+
+
+def case_beat_count():
+    before, _ = beat_count_parts()
+    sweeps = sweep_words(PyxisBT().run(before))
+    assert [len(words) for words in sweeps] == [510, 32, 510, 64]
+    check_moved_angles(sweeps[1])
+    check_closed_gate(sweeps[3])
+    return before
+
+
+def case_beat_count_reset():
+    before, after = beat_count_parts()
+    block = PyxisBT()
+    block.run(before)
+    block.reset_core()
+    block.run(after)
+    words = sweep_words(block.output[-4 * GROUP_USERS :])[0]
+    check_moved_angles(words)
+    check_closed_gate(words)
+    return after
+
+
+# acquisition across the codebook
+
+# a = b cancels the difference, so the ratio is 0 and z is exactly the offset of the calibration word
+ACQUISITION_BEAT = beat_word(4000, 0, 4000, 0)
+ACQUISITION_SLOPE = 4 * 4096
+
+
+def acquisition_offset(user):
+    # azimuth from +126 beams for user 0 to -126 beams for user 255, elevation the other way
+    return round(256 * (126 - 252 * user / (USERS - 1)))
+
+
+def case_acquisition():
+    beats = []
+    for pair in range(PAIRS):
+        sign = 1 if pair < 2 else -1
+        offsets = [sign * acquisition_offset(user) for user in range(USERS)]
+        words = [calibration_word(16384, 0, ACQUISITION_SLOPE, offset) for offset in offsets]
+        beats += calibration_packet(pair, 0, words)
+    for _ in range(2):
+        beats += sweep_packet([ACQUISITION_BEAT] * SWEEP_BEATS_MAX)
+    return beats
+
+
+# back-to-back sweeps of whole groups
+
+def alternating_sizes(large, small, sweeps=19):
+    return [small if n % 2 else large for n in range(sweeps)]
+
+
+def random_group_sizes(rng, sweeps=19):
+    # Whole groups, drawn so that the bank rules alone never hold the ingest. The engine starts sweep k a lag after its
+    # last beat, and sweep k + 2 refills the bank of sweep k, so sweep k + 1 must outlast that lag and the engine's
+    # first group of sweep k, and sweeps k + 1 and k + 2 together the lag and the whole of sweep k. Sizes are in beats.
+    group = PAIRS * GROUP_USERS
+    sizes = []
+    lags = []
+    while len(sizes) < sweeps:
+        beats = group * rng.randint(1, 16)
+        if sizes and beats < lags[-1] + group:
+            continue
+        if len(sizes) > 1 and lags[-2] + sizes[-2] > sizes[-1] + beats:
+            continue
+        lags.append(max(lags[-1] + sizes[-1] - beats, 0) if sizes else 0)
+        sizes.append(beats)
+    return [beats // PAIRS for beats in sizes]
+
+
+def sweep_runs(scene, runs):
+    beats = configured(scene)
+    for number, sizes in enumerate(runs):
+        # the noise packet waits until the engine is idle, so each run of sweeps starts from an empty pipeline
+        if number:
+            beats += noise_packet(NoiseTerms())
+        for users in sizes:
+            beats += sweep_packet(scene.sweep(users))
+    return beats
+
+
+def case_alternating():
+    runs = [alternating_sizes(256, 16), alternating_sizes(48, 16), alternating_sizes(256, 32)]
+    runs.append(random_group_sizes(random.Random(809)))
+    return sweep_runs(Scene(808), runs)
+
+
+def case_alternating_stall():
+    return sweep_runs(Scene(810), [alternating_sizes(256, 16, 7)])
+
+
+def case_write_order():
+    # packets cut before their first user is whole leave user 0's beats written, and the next packet writes the same
+    # addresses again, while the engine still reads the older sweep of that bank
+    scene = Scene(811)
+    beats = []
+    for cut in ([3] * 7, [2, 1, 3, 2, 1, 3, 2, 1, 3, 2]):
+        beats += sweep_packet(scene.sweep(32)) + sweep_packet(scene.sweep(16))
+        for written in cut:
+            beats += sweep_packet(scene.sweep(1)[:written])
+    beats += sweep_packet(scene.sweep(32))
+    return beats
+
+
 BUILDERS = {
     "workload": case_workload,
     "config": case_config,
@@ -628,12 +794,26 @@ BUILDERS = {
     "post": case_post,
     "extremes": case_extremes,
     "beam_edge": case_beam_edge,
+    "beat_count": case_beat_count,
+    "beat_count_reset": case_beat_count_reset,
+    "acquisition": case_acquisition,
+    "alternating": case_alternating,
+    "alternating_stall": case_alternating_stall,
+    "write_order": case_write_order,
 }
+
+# a case that follows a core reset at the end of another case
+RESUMED = {"beat_count_reset": "beat_count"}
 
 
 def build(name):
     beats = BUILDERS[name]()
-    reports = PyxisBT().run(beats)
+    block = PyxisBT()
+    if name in RESUMED:
+        block.run(BUILDERS[RESUMED[name]]())
+        block.reset_core()
+        block.output = []
+    reports = block.run(beats)
     stim = "\n".join(stim_lines(beats)) + "\n"
     expect = "\n".join(expect_lines(reports)) + "\n"
     return stim, expect

@@ -2,8 +2,8 @@
 
 module pyxis_bt_tb;
 
-  localparam int CASE_DEPTH = 32768;
-  localparam int WORD_DEPTH = 16384;
+  localparam int CASE_DEPTH = 65536;
+  localparam int WORD_DEPTH = 32768;
   localparam int PROGRAM_DEPTH = 65536;
   localparam int RECEIVED_DEPTH = 65536;
   localparam int INIT_CYCLES = 256;
@@ -21,6 +21,12 @@ module pyxis_bt_tb;
   localparam longint FAR_ANGLE = 112 * BEAM;
   localparam longint FAR_RATE = 32 * BEAM;
   localparam int EDGE_KINDS = 11;
+  localparam longint MOVED_TOLERANCE = BEAM / 10;
+  localparam longint ANGLE_NOISE = 3277;
+  localparam longint RATE_BOUND = BEAM / 32;
+  localparam int SWEEP_LOSS = 4;
+  localparam int STALL_LOSS = 120;
+  localparam real SINK_STALL_NS = 4000.0;
 
   // run options
   string test_name = "workload";
@@ -103,6 +109,7 @@ module pyxis_bt_tb;
   bit steady_state = 1'b0;
   int tready_low_streak = 0;
   int tready_low_longest = 0;
+  int accepted_cycle [PROGRAM_DEPTH];
 
   // core domain reset tracking
   int core_low_edges = 0;
@@ -485,6 +492,7 @@ module pyxis_bt_tb;
       if (source_index == steady_last_index)
         steady_state = 1'b0;
       beats_taken++;
+      accepted_cycle[source_index] = core_cycle;
       source_index++;
       last_progress = $realtime;
     end
@@ -1157,6 +1165,348 @@ module pyxis_bt_tb;
     $display("reset_min: %0d beats and %0d words checked", beats_taken, received_count);
   endtask
 
+  // configuration seen in the next sweep
+
+  // The beat_count cases calibrate pair 0 with slope 0, which puts the next sweep's azimuth angles of those users on
+  // the words' offsets. A noise packet with both gate terms off leaves gate 0 in every later word.
+  task automatic check_configured_sweeps(string label, int slot, int first, output int moved_checks,
+                                         output int gate_checks);
+    longint moved [256];
+    bit moved_set [256];
+    bit gate_closed;
+    int index;
+    int stop;
+    int users;
+    int user;
+    int position;
+    logic [66:0] header;
+    logic [63:0] data;
+    logic [64:0] word;
+    longint angle;
+
+    moved_set = '{default: 1'b0};
+    gate_closed = 1'b0;
+    moved_checks = 0;
+    gate_checks = 0;
+    position = first;
+    index = 0;
+    while (index < case_beats(slot)) begin
+      header = case_beat(slot, index);
+      stop = case_packet_end(slot, index);
+      if (!case_beat(slot, stop - 1)[64])
+        break;
+
+      if (header[65] && header[63:56] == 8'h01 && header[49:48] == 2'd0) begin
+        for (int k = 1; k < stop - index; k++) begin
+          data = case_beat(slot, index + k)[63:0];
+          user = int'(header[39:32]) + k - 1;
+          if (user < 256 && data[47:32] == 16'd0) begin
+            moved[user] = longint'($signed(data[63:48])) * 256;
+            moved_set[user] = 1'b1;
+          end
+        end
+      end
+
+      if (header[65] && header[63:56] == 8'h02 && stop - index == 4)
+        gate_closed = !case_beat(slot, index + 3)[4] && !case_beat(slot, index + 3)[12];
+
+      if (!header[65]) begin
+        users = (stop - index >= 1024) ? 256 : (stop - index) / 4;
+        for (int w = 0; w < 2 * users; w++) begin
+          if (position + w >= received_count)
+            fail($sformatf("%s: words end inside a sweep", label));
+          word = received_word[position + w];
+          user = int'(word[63:56]);
+          angle = longint'($signed(word[23:0]));
+          if (gate_closed) begin
+            gate_checks++;
+            if (word[54])
+              fail($sformatf("%s: gate 1 after a noise packet with both gate terms off, %s", label, show(word)));
+          end
+          if (!word[55] && moved_set[user]) begin
+            moved_checks++;
+            if (angle > moved[user] + MOVED_TOLERANCE || angle < moved[user] - MOVED_TOLERANCE)
+              fail($sformatf("%s: azimuth angle %h where the calibration word of pair 0 gives %h, %s", label,
+                             word[23:0], 24'(moved[user]), show(word)));
+          end
+        end
+        if (users > 0)
+          moved_set = '{default: 1'b0};
+        position += 2 * users;
+      end
+      index = stop;
+    end
+  endtask
+
+  task automatic run_beat_count();
+    int first;
+    int moved_checks;
+    int gate_checks;
+    int moved_total;
+    int gate_total;
+
+    load_case(MAIN, "beat_count");
+    load_case(POST, "beat_count_reset");
+    program_append(MAIN, 0, main_beats);
+    expect_closing();
+    expect_case(MAIN, 0, main_words);
+    live_check = 1'b1;
+    watchdog_extend(100000.0);
+    power_up();
+    wait_for_source();
+    wait (received_count == expect_length);
+    wait_quiet(400);
+    check_configured_sweeps("beat_count", MAIN, 1, moved_checks, gate_checks);
+    if (moved_checks == 0 || gate_checks == 0)
+      fail($sformatf("beat_count: %0d calibrated angles and %0d closed gates checked", moved_checks, gate_checks));
+    moved_total = moved_checks;
+    gate_total = gate_checks;
+
+    // The case ends 1,023 beats into a sweep, which the core reset leaves open, so its last beat is discarded. The
+    // first beat after it is offered during the reset.
+    first = received_count;
+    quiet_point();
+    core_rst_n = 1'b0;
+    wait (core_low_edges >= 3);
+    quiet_point();
+    program_append(POST, 0, post_beats);
+    expect_case(POST, 0, post_words);
+    #(8.0 * core_period);
+    core_rst_n = 1'b1;
+    wait_for_source();
+    wait (received_count == expect_length);
+    wait_quiet(400);
+    if (first_ready_taken != 1'b1)
+      fail("the beat offered during the core reset was not taken in the first cycle of meas_tready");
+    check_configured_sweeps("beat_count after the core reset", POST, first, moved_checks, gate_checks);
+    if (moved_checks == 0 || gate_checks == 0)
+      fail($sformatf("beat_count after the core reset: %0d calibrated angles and %0d closed gates checked",
+                     moved_checks, gate_checks));
+    moved_total += moved_checks;
+    gate_total += gate_checks;
+    $display("beat_count: %0d beats and %0d words checked, %0d calibrated angles and %0d closed gates", beats_taken,
+             received_count, moved_total, gate_total);
+  endtask
+
+  // acquisition across the codebook
+
+  task automatic run_acquisition();
+    longint measured [2][256];
+    bit measured_set [2][256];
+    logic [66:0] header;
+    logic [63:0] data;
+    logic [63:0] beat;
+    logic [64:0] word;
+    longint offset;
+    longint error;
+    longint rate;
+    longint worst_error;
+    longint worst_rate;
+    int stop;
+    int user;
+    int axis;
+    int sweep;
+    int misses;
+    string first_miss;
+
+    // with unity weight and equal beams the difference is 0, so the ratio is 0 and z is the word's offset
+    load_case(MAIN, "acquisition");
+    measured_set = '{default: '{default: 1'b0}};
+    for (int index = 0; index < main_beats; index = stop) begin
+      header = case_beat(MAIN, index);
+      stop = case_packet_end(MAIN, index);
+      if (header[65]) begin
+        if (header[63:56] != 8'h01)
+          fail("acquisition: the case holds a configuration packet other than calibration");
+        axis = int'(header[49]);
+        for (int k = 1; k < stop - index; k++) begin
+          data = case_beat(MAIN, index + k)[63:0];
+          user = int'(header[39:32]) + k - 1;
+          offset = longint'($signed(data[63:48])) * 256;
+          if (data[31:0] != 32'h0000_4000)
+            fail($sformatf("acquisition: calibration word %h is not of unity weight", data));
+          if (measured_set[axis][user] && measured[axis][user] != offset)
+            fail($sformatf("acquisition: the two pairs of user %0d axis %0d differ", user, axis));
+          measured[axis][user] = offset;
+          measured_set[axis][user] = 1'b1;
+        end
+      end else begin
+        for (int k = index; k < stop; k++) begin
+          beat = case_beat(MAIN, k)[63:0];
+          if (beat[31:0] != beat[63:32])
+            fail($sformatf("acquisition: beat %0d has unequal beams", k));
+        end
+      end
+    end
+
+    run_case("acquisition", 1'b0);
+
+    // The next sweep takes the first report's remaining error as rate, since K1 is near 1 while P11 = 1 beam^2. An
+    // exact filter leaves R / 2 (P00 + R) of the measurement there, 0.02 beam at 126 beams, so the rate is held
+    // below 1/32 beam a sweep, 8 LSBs of the rate field.
+    sweep = 0;
+    misses = 0;
+    worst_error = 0;
+    worst_rate = 0;
+    first_miss = "";
+    for (int index = 1; index < received_count; index++) begin
+      word = received_word[index];
+      user = int'(word[63:56]);
+      axis = int'(word[55]);
+      if (!measured_set[axis][user])
+        fail($sformatf("acquisition: no calibration for %s", show(word)));
+      error = longint'($signed(word[23:0])) - measured[axis][user];
+      error = (error < 0) ? -error : error;
+      rate = longint'($signed(word[39:24])) * 256;
+      if (sweep == 0 && error > worst_error)
+        worst_error = error;
+      if (sweep == 1 && (rate < 0 ? -rate : rate) > worst_rate)
+        worst_rate = rate < 0 ? -rate : rate;
+      if (error > ANGLE_NOISE || !word[54] || (sweep == 1 && (rate < -RATE_BOUND || rate >= RATE_BOUND))) begin
+        if (misses == 0)
+          first_miss = $sformatf("sweep %0d: %s for z = %h", sweep + 1, show(word), 24'(measured[axis][user]));
+        misses++;
+      end
+      if (word[64])
+        sweep++;
+    end
+    if (sweep != 2)
+      fail($sformatf("acquisition: %0d sweeps reported, 2 sent", sweep));
+    $display("FIGURE acquisition_error_units %0d", worst_error);
+    $display("FIGURE acquisition_rate_units %0d", worst_rate);
+    if (misses > 0)
+      fail($sformatf("acquisition: %0d of %0d reports off the measurement, with gate 0 or with a rate, first in %s",
+                     misses, received_count - 1, first_miss));
+    $display("acquisition: %0d reports within %0d of the measurement with gate 1, rates below %0d", received_count - 1,
+             ANGLE_NOISE, RATE_BOUND);
+  endtask
+
+  // throughput of back-to-back sweeps
+
+  function automatic int program_end(int index);
+    for (int i = index; i < program_length; i++)
+      if (program_beat[i][64])
+        return i + 1;
+    return program_length;
+  endfunction
+
+  function automatic string program_place(int index);
+    int sweep;
+    int start;
+
+    sweep = 0;
+    start = 0;
+    for (int i = 0; i <= index && i < program_length; i++)
+      if (program_sweep_start[i]) begin
+        sweep++;
+        start = i;
+      end
+    return $sformatf("beat %0d of sweep %0d", index - start + 1, sweep);
+  endfunction
+
+  task automatic run_alternating(bit stall);
+    string name;
+    string label;
+    string over;
+    int stall_index;
+    int resume_cycle;
+    int resume_index;
+    int index;
+    int first;
+    int stop;
+    int sweeps;
+    int later;
+    int users [2];
+    bit alternating;
+    int cycles;
+    int lost;
+
+    name = stall ? "alternating_stall" : "alternating";
+    load_case(MAIN, name);
+    program_append(MAIN, 0, main_beats);
+    expect_closing();
+    expect_case(MAIN, 0, main_words);
+    live_check = 1'b1;
+    watchdog_extend(20000.0 + SINK_STALL_NS + main_beats * 6.0 * core_period);
+    power_up();
+
+    // the sink stalls while the engine reads sweep 1 and the ingest fills released groups of sweep 3, in one bank
+    if (stall) begin
+      stall_index = case_sweep_first_beat(MAIN, 3) + 512;
+      wait (source_index >= stall_index);
+      quiet_point();
+      sink_mode = SINK_STALL;
+      tready_low_longest = 0;
+      #(SINK_STALL_NS);
+      quiet_point();
+      if (tready_low_longest < 1000)
+        fail($sformatf("meas_tready was low for only %0d cycles in the sink stall", tready_low_longest));
+      sink_mode = SINK_READY;
+      resume_cycle = core_cycle;
+      resume_index = source_index;
+      $display("alternating_stall: sink stalled for %0.0f ns from %s, meas_tready low for %0d cycles, source at %s",
+               SINK_STALL_NS, program_place(stall_index), tready_low_longest, program_place(resume_index));
+    end
+
+    wait (received_count == expect_length);
+    wait_for_source();
+    core_cycles(2000);
+
+    // A sweep may lose a few cycles where a group waits for its release, a last beat for its bank and the engine
+    // for its start, about 2 in all. 4 cycles a sweep allow for that.
+    over = "";
+    index = 0;
+    while (index < program_length) begin
+      if (!program_sweep_start[index]) begin
+        index = program_end(index);
+        continue;
+      end
+      first = index;
+      sweeps = 0;
+      later = 0;
+      alternating = 1'b1;
+      while (index < program_length && program_sweep_start[index]) begin
+        stop = program_end(index);
+        if (stall && index >= resume_index)
+          later++;
+        if (sweeps < 2)
+          users[sweeps] = (stop - index) / 4;
+        else if ((stop - index) / 4 != users[sweeps % 2])
+          alternating = 1'b0;
+        sweeps++;
+        index = stop;
+      end
+      if (sweeps < 2)
+        continue;
+
+      cycles = accepted_cycle[index - 1] - accepted_cycle[first] + 1;
+      lost = cycles - (index - first);
+      label = alternating ? $sformatf("alternating_%0d_%0d", users[0], users[1]) : "random_groups";
+      $display("%s: %0d sweeps, %0d beats in %0d core_clk cycles, %0d lost", label, sweeps, index - first, cycles,
+               lost);
+      if (stall) begin
+        // The engine restarts once 32 words have left the full FIFO, 32 sched_clk or 48 core_clk cycles and up to 8
+        // for the pointer crossings, and the ingest then waits 64 slots for that group's release. Each later sweep
+        // may lose its own 4 cycles.
+        cycles = accepted_cycle[index - 1] - resume_cycle;
+        lost = cycles - (index - resume_index);
+        $display("%s: %0d beats in %0d core_clk cycles after the sink stall, %0d lost", label, index - resume_index,
+                 cycles, lost);
+        $display("FIGURE alternating_stall_lost_cycles %0d", lost);
+        if (lost > STALL_LOSS + SWEEP_LOSS * later && over == "")
+          over = $sformatf("%s lost %0d cycles after the sink stall, more than %0d", label, lost,
+                           STALL_LOSS + SWEEP_LOSS * later);
+      end else begin
+        $display("FIGURE %s_cycles %0d", label, cycles);
+        if (lost > SWEEP_LOSS * sweeps && over == "")
+          over = $sformatf("%s lost %0d cycles in %0d sweeps, more than %0d a sweep", label, lost, sweeps, SWEEP_LOSS);
+      end
+    end
+    if (over != "")
+      fail(over);
+    $display("%s: %0d beats and %0d words checked", name, beats_taken, received_count);
+  endtask
+
   // watchdog
   initial begin
     forever begin
@@ -1216,6 +1566,11 @@ module pyxis_bt_tb;
       "core_reset": run_core_reset();
       "sched_reset": run_sched_reset();
       "reset_min": run_reset_min();
+      "beat_count": run_beat_count();
+      "acquisition": run_acquisition();
+      "alternating": run_alternating(1'b0);
+      "alternating_stall": run_alternating(1'b1);
+      "write_order": run_case(test_name, 1'b0);
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
