@@ -45,11 +45,8 @@
       "+test=sched_reset",
       "+test=reset_min +seed=6",
       "+test=beam_edge",
-      "+test=beat_count",
-      "+test=acquisition",
-      "+test=alternating",
-      "+test=alternating_stall",
-      "+test=write_order"
+      "+test=repairs",
+      "+test=alternating"
     ]
   },
   "spec": "doc/specification.rst",

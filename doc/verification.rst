@@ -10,7 +10,7 @@ layout exists, on the synthesised and the final netlists.
 Bench runs
 ----------
 
-Each of the fifteen runs is one plusargs entry of design.json. Together they take about 10 s of Verilator simulation.
+Each of the twelve runs is one plusargs entry of design.json. Together they take about 10 s of Verilator simulation.
 
 ===================== ===================================================================================================
 Run                   What it checks
@@ -39,32 +39,37 @@ beam_edge             Case beam_edge, 542 words whose sums meet both codebook ed
                       angle. Every word, and each word's beam field against the limit of angle plus rate taken from
                       the word itself. Prints the words of each of these eleven kinds and
                       ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
-beat_count            Cases beat_count and beat_count_reset, source always valid and sink always ready, with a core
-                      reset alone after the 1,023rd beat of the last sweep. Every word. The moved offsets of users 0
-                      to 15 on pair 0 appear in their azimuth angles (within 0.1 beam), and no word after the noise
-                      packet with both gate terms off has gate 1. A beat offered during the reset is taken in the
-                      first ready cycle.
-acquisition           Case acquisition. Every word, and the first and second report of every user and axis have the
-                      angle within 3,277 units (0.05 beam, the angle noise at the default R) of the measurement and gate
-                      1, and the second a rate within 1/32 beam a sweep. Prints ``FIGURE acquisition_error_units N``
-                      and ``FIGURE acquisition_rate_units N``, the largest of each.
-alternating           Case alternating, source always valid and sink always ready. Every word, and each run of 19
-                      sweeps may lose at most 4 cycles a sweep against its beat count, from the first beat accepted
-                      to the last (a group waits for its release, a last beat for its bank and the engine for its
-                      start, about 2 cycles a sweep in all). Prints the cycles of each run.
-alternating_stall     Case alternating_stall with a 4 us sink stall from beat 513 of the second 256-user sweep, while
-                      the engine reads the first one in the same bank. Every word, the source held for at least 1,000
-                      cycles, and at most 120 cycles lost after the stall ends plus 4 for each later sweep. Prints
-                      ``FIGURE alternating_stall_lost_cycles N``.
-write_order           Case write_order, source always valid and sink always ready. Every word.
+repairs               Cases beat_count and beat_count_reset, then case write_order, source always valid and sink
+                      always ready. Every word. A core reset alone follows the 1,023rd beat of beat_count's last
+                      sweep, and a beat offered during that reset is taken in the first ready cycle. The moved
+                      offsets of users 0 to 15 on pair 0 appear in their azimuth angles (within 0.1 beam), and no
+                      word after the noise packet with both gate terms off has gate 1. write_order starts after a
+                      second core reset between packets, which leaves the engine idle and the stores at their
+                      defaults.
+alternating           Case acquisition after power-up, then cases alternating and alternating_stall, each after a core
+                      reset between packets, source always valid and sink ready outside the stall. Every word. In
+                      acquisition the first and second report of every user and axis have the angle within 3,277 units
+                      (0.05 beam, the angle noise at the default R) of the measurement and gate 1, and the second a
+                      rate within 1/32 beam a sweep. In alternating each run of 19 sweeps may lose at most 4 cycles a
+                      sweep against its beat count, from the first beat accepted to the last (a group waits for its
+                      release, a last beat for its bank and the engine for its start, about 2 cycles a sweep in all).
+                      alternating_stall has a 4 us sink stall from beat 513 of the second 256-user sweep, while the
+                      engine reads the first one in the same bank. The source must be held for at least 1,000 cycles,
+                      and at most 120 cycles may be lost after the stall ends, plus 4 for each later sweep. Prints
+                      ``FIGURE acquisition_error_units N`` and ``FIGURE acquisition_rate_units N`` (the largest of
+                      each), the cycles of each run of sweeps and ``FIGURE alternating_stall_lost_cycles N``.
 ===================== ===================================================================================================
 
-Each of the last five runs covers one repair of release 2.1 and was seen to fail before it. On release 2.0's RTL,
-beat_count fails at word 512 (``014000fff8000ab4`` where the model gives ``01000200fc010fd5``), acquisition with 688
-of 1,024 reports off (``00007e00007dc100`` for z = ``7e0000``), alternating with 8,118 cycles lost in the 19 sweeps of
-256 and 16 users, and alternating_stall with 1,798 cycles lost after the stall. write_order fails on a first form of
-the measurement-buffer queue, without its check for a queued address, at word 97 (``000000ffd7003dd4`` where the
-model gives ``000000ffd6003ce1``).
+Each part of the last two runs covers one repair of release 2.1 and was seen to fail before it. On release 2.0's RTL
+with the committed cases, both runs fail at word 1, because the gain repair changes the first update of a track from
+its defaults. With cases written by release 2.0's model, repairs fails in beat_count at word 512
+(``014000fff8000ab4`` where the model gives ``01000200fc010fd5``), and alternating fails in acquisition with 688 of
+1,024 reports off (``00007e00007dc100`` for z = ``7e0000``). In a copy of the bench without acquisition, alternating
+fails with 8,118 cycles lost in the 19 sweeps of 256 and 16 users, and without acquisition and the four runs of
+sweeps it fails in the stall segment with 1,798 cycles lost after the stall. write_order passes on release 2.0, which
+has no write queue. On a first form of the measurement-buffer queue, without its check for a queued address,
+repairs passes beat_count and fails at word 1,277, the 97th of write_order (``000000ffd7003dd4`` where the model
+gives ``000000ffd6003ce1``).
 
 The limit changes the expected words of extremes as well. Release 1.3, in which this bench and its cases were patches
 of the ECO level, checked in CI that the runs beam_edge and extremes fail on release 1.2's RTL, with

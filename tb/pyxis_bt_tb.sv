@@ -1165,6 +1165,23 @@ module pyxis_bt_tb;
     $display("reset_min: %0d beats and %0d words checked", beats_taken, received_count);
   endtask
 
+  // A later part of a run starts from a core reset alone, which leaves every store at its defaults and the engine
+  // idle, as its case expects. The program is loaded inside the reset, so the source is valid from the first ready
+  // cycle.
+  task automatic restart_case(string name, real extra_ns);
+    load_case(MAIN, name);
+    expect_case(MAIN, 0, main_words);
+    live_check = 1'b1;
+    watchdog_extend(20000.0 + extra_ns + main_beats * 6.0 * core_period + main_words * 6.0 * sched_period);
+    quiet_point();
+    core_rst_n = 1'b0;
+    wait (core_low_edges >= 3);
+    quiet_point();
+    program_append(MAIN, 0, main_beats);
+    #(8.0 * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
   // configuration seen in the next sweep
 
   // The beat_count cases calibrate pair 0 with slope 0, which puts the next sweep's azimuth angles of those users on
@@ -1286,6 +1303,16 @@ module pyxis_bt_tb;
     gate_total += gate_checks;
     $display("beat_count: %0d beats and %0d words checked, %0d calibrated angles and %0d closed gates", beats_taken,
              received_count, moved_total, gate_total);
+  endtask
+
+  // rewritten measurement addresses, with the source always valid and the sink always ready
+
+  task automatic run_write_order();
+    restart_case("write_order", 0.0);
+    wait (received_count == expect_length);
+    wait_for_source();
+    core_cycles(2000);
+    $display("write_order: %0d beats and %0d words checked", main_beats, main_words);
   endtask
 
   // acquisition across the codebook
@@ -1422,13 +1449,7 @@ module pyxis_bt_tb;
     int lost;
 
     name = stall ? "alternating_stall" : "alternating";
-    load_case(MAIN, name);
-    program_append(MAIN, 0, main_beats);
-    expect_closing();
-    expect_case(MAIN, 0, main_words);
-    live_check = 1'b1;
-    watchdog_extend(20000.0 + SINK_STALL_NS + main_beats * 6.0 * core_period);
-    power_up();
+    restart_case(name, stall ? SINK_STALL_NS : 0.0);
 
     // the sink stalls while the engine reads sweep 1 and the ingest fills released groups of sweep 3, in one bank
     if (stall) begin
@@ -1504,7 +1525,7 @@ module pyxis_bt_tb;
     end
     if (over != "")
       fail(over);
-    $display("%s: %0d beats and %0d words checked", name, beats_taken, received_count);
+    $display("%s: %0d beats and %0d words checked", name, main_beats, main_words);
   endtask
 
   // watchdog
@@ -1566,11 +1587,15 @@ module pyxis_bt_tb;
       "core_reset": run_core_reset();
       "sched_reset": run_sched_reset();
       "reset_min": run_reset_min();
-      "beat_count": run_beat_count();
-      "acquisition": run_acquisition();
-      "alternating": run_alternating(1'b0);
-      "alternating_stall": run_alternating(1'b1);
-      "write_order": run_case(test_name, 1'b0);
+      "repairs": begin
+        run_beat_count();
+        run_write_order();
+      end
+      "alternating": begin
+        run_acquisition();
+        run_alternating(1'b0);
+        run_alternating(1'b1);
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
