@@ -174,7 +174,7 @@ meas_tready is low in these cases.
 * At the last beat of a sweep, until the engine has finished reading the earlier sweep in the same bank.
 * While a configuration packet waits for the engine to become idle.
 * For a few cycles after a stall, while its two-beat skid buffer refills.
-* While the queue of eight measurement writes is full.
+* While the queue of six measurement writes is full and its oldest entry waits.
 
 With meas_tvalid high and rpt_tready high throughout, back-to-back 256-user sweeps are accepted at one beat per core_clk
 cycle, 1,024 cycles a sweep, and meas_tready stays high in steady state. Sweeps of one size in whole groups run at the
@@ -240,7 +240,7 @@ Collisions and order
 Case                                                         Outcome
 ============================================================ ==========================================================
 Engine read and ingest write of the same measurement buffer  The engine's read goes first. The write waits in a queue
-macro in one cycle                                           of eight and lands in order after the writes queued
+macro in one cycle                                           of six and lands in order after the writes queued
                                                              before it, while later beats go to the other macros. The
                                                              port is not slowed while the queue has room.
 Ingest write to an address that the queue still holds        The write joins the queue behind the older one, so the

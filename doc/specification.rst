@@ -70,18 +70,19 @@ that the engine is still reading, which happens after a shorter sweep and after 
 reads macro (pair p, bank) in 16 consecutive slots of each group, while the ingest's beats come one a cycle for pairs
 0, 1, 2, 3 in turn, so four or five of them meet that run of reads.
 
-u_meas_buffers holds such writes in a queue of eight entries (pair, bank, user, data). In each cycle:
+u_meas_buffers holds such writes in a queue of six entries (pair, bank, user, data). In each cycle:
 
 * the queue's oldest entry is written if the engine does not read its macro in that cycle,
 * the ingest's write goes directly to its macro if the engine does not read that macro, the queue's entry is not
   written to it and no queued entry holds the same address, and otherwise into the queue,
-* the ingest's write is granted if it goes directly or the queue has room.
+* the ingest's write is granted if it goes directly or the queue has room, which a full queue has in a cycle in
+  which its oldest entry is written.
 
 Two macros can therefore be written in one cycle, never one that the engine reads, and the port keeps one beat a cycle
 while the queue has room. Writes to one address land in the order of the stream, which matters where a packet ends
 before its first user is whole and the next sweep writes the same addresses again. A group starts only when
 no queued entry falls in it (same bank, user in the group), so the engine never reads a user whose write is still
-queued. In the whole-group patterns of the bench run alternating the queue never filled.
+queued.
 
 Arithmetic
 ----------

@@ -1,5 +1,5 @@
 module pyx_meas_buffers #(
-  parameter int POINTER_WIDTH = 3
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic        clock,
   input  logic        reset,
@@ -20,8 +20,8 @@ module pyx_meas_buffers #(
   output logic [63:0] read_data
 );
 
-  // the pointers wrap, so the depth is a power of two
-  localparam int QUEUE_DEPTH = 1 << POINTER_WIDTH;
+  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(QUEUE_DEPTH - 1);
 
   logic [2:0]               read_index;
   logic [2:0]               write_index;
@@ -53,7 +53,8 @@ module pyx_meas_buffers #(
   assign head_index = entry_index[head];
   assign head_user = entry_user[head];
   assign head_data = entry_data[head];
-  assign queue_room = !entry_valid[tail];
+  // a full queue takes a write in the cycle that its oldest entry leaves
+  assign queue_room = !entry_valid[tail] || head_go && head == tail;
 
   // a beat of a packet that ends before its user is complete is written and then written again by the next sweep, so
   // a write to an address that the queue still holds goes behind it
@@ -84,8 +85,10 @@ module pyx_meas_buffers #(
         else if (head_go && head == POINTER_WIDTH'(i))
           entry_valid[i] <= 1'b0;
       end
-      head <= head + POINTER_WIDTH'(head_go);
-      tail <= tail + POINTER_WIDTH'(push);
+      if (head_go)
+        head <= head == LAST_ENTRY ? '0 : head + 1'b1;
+      if (push)
+        tail <= tail == LAST_ENTRY ? '0 : tail + 1'b1;
     end
   end
 
