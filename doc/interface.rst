@@ -66,7 +66,8 @@ Malformed sweeps are handled as follows.
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-The first beat is a header. Bits 63:56 give the kind. A packet of any other kind is accepted and discarded.
+The first beat is a header. Bits 63:56 give the kind. The other header bits are ignored, but for the calibration
+header's pair and first user. A packet of any other kind is accepted and discarded.
 
 ======== ================== =======================================================================================
 Kind     Name               Header fields and data beats
@@ -127,8 +128,8 @@ Report stream
 -------------
 
 After the second update of each axis, the block sends one report word. A group of 16 users gives its 16 azimuth words,
-then its 16 elevation words, in user order. Users past the end of a sweep give no word. The last word of a sweep, the
-elevation word of its last user, carries rpt_tlast.
+then its 16 elevation words, in user order. Users past the end of a sweep give no word. Their contexts, age included,
+are not updated. The last word of a sweep, the elevation word of its last user, carries rpt_tlast.
 
 ======== ============ ==================================================================================
 Bits     Field        Format
@@ -163,13 +164,16 @@ a closing word in two cases.
 * After a core reset alone, if the last word written before it had no tlast. It is written as soon as the FIFO has a
   free entry and before any word of a later sweep.
 
+A closing word still waiting when a report reset comes is dropped, and the report reset's closing word takes its place.
+
 Flow control
 ------------
 
 meas_tready is low in these cases.
 
-* From the second core_clk edge at which core_rst_n is low, through the store initialisation after release (about 260
-  core_clk cycles).
+* From the second core_clk edge at which core_rst_n is low, through the store initialisation after release: the 261st
+  core_clk edge at which core_rst_n is high is the first that can take a beat (one later if the release falls in the
+  synchroniser's window).
 * While the next group of the bank being written is still held by the sweep that the engine is reading.
 * At the last beat of a sweep, until the engine has finished reading the earlier sweep in the same bank.
 * While a configuration packet waits for the engine to become idle.
@@ -190,7 +194,8 @@ Resets
 ------
 
 Both resets are asynchronous at the port. Each is synchronised to its own clock for assertion and release, so the logic
-enters and leaves reset on a clock edge. Both clocks must run during a reset.
+enters and leaves reset on a clock edge. Both clocks must run during a reset. The minimum lengths hold at the periods of
+the port table.
 
 ============================== ================================ =====================================================
 Event                          Minimum length                   Effect
@@ -219,7 +224,8 @@ The ingest keeps a record of whether the source is inside a packet (a beat witho
 last tlast). A core reset alone does not clear it. If it is set when the core reset ends, the ingest accepts and
 discards beats up to and including the next meas_tlast, then takes the next packet whole. If it is clear, the first packet
 after the reset is taken whole. Only a reset of both domains together clears the record, and the source must then start
-at a packet boundary.
+at a packet boundary. Resets that overlap by less than eight sched_clk cycles may leave the record set or clear it, so
+the source then starts with a one-beat packet, which is discarded in either case.
 
 The report FIFO and its pointers are not reset by core_rst_n. Words written before the reset drain unchanged, and
 rpt_tvalid never falls without a handshake. A sweep cut by the reset is ended by a closing word (see Closing word).
@@ -262,5 +268,6 @@ Report FIFO full                                             Cannot be reached b
                                                              entry.
 Report FIFO empty                                            rpt_tvalid is low.
 Core reset and report reset at any relative time             Each follows its own row of the reset table. Neither
-                                                             loses or repeats a word that has already been written.
+                                                             repeats a word, and only the report reset drops words
+                                                             already written, as its row says.
 ============================================================ ==========================================================
