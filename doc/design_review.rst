@@ -238,3 +238,51 @@ clock edges cycle by cycle. It found no difference.
        on scan and clock gating still gave every loop stage a gate of its own.
      - Both sections describe release 2.0's gates.
      - None needed beyond the text.
+
+V1 to V4, release 2.1
+---------------------
+
+The three repairs of release 2.1 (ingest beat count, acquisition gain, measurement-buffer writes) were reviewed after
+their RTL was written, by a reviewer who had no part in them and read the requirements, the specification, the
+interface description and the changed RTL. The reviewer worked cases through the queue of deferred writes with a
+monitor bench beside the project's, which flagged any engine read of a user whose write was still queued and any two
+writes of one address landing out of stream order, over 96 streams of random whole-group and partial sweep sizes,
+source gaps and sink stalls. That bench is not part of the project. On the final RTL (queue of six) the same 96
+streams gave no stale read and no write out of order, and lost the same cycles as the queue of eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V1
+     - high
+     - A sweep cut inside a user writes that user's first beats, and the next sweep writes the same addresses again.
+       With the first form of the queue, the later beat went directly to its macro while the earlier one still
+       waited in the queue, which then overwrote it, so the engine read the cut packet's value.
+     - A write to an address that the queue holds goes into the queue behind it (specification, Engine read against
+       ingest write; interface description, Collisions).
+     - test=repairs, its write_order part: fails on a queue without the address check (word 1277).
+   * - V2
+     - medium
+     - Sizes that change in three steps, such as 256, 16, 16 users, lose hundreds to thousands of cycles a period:
+       the second short sweep's last beat waits for the long sweep two before it, which the engine is still reading.
+       This follows from two banks and is not a queue fault.
+     - No RTL change. Flow control states the rule and the figure for sizes that alternate between two values.
+     - test=alternating (two-value patterns, at most four cycles lost a sweep). The three-step patterns ran only on
+       the reviewer's bench.
+   * - V3
+     - low
+     - The reference model's table-size study described the reciprocal before the gain repair.
+     - The study was run again with the repaired gain, and a section gives the gain's error near a power of two.
+     - model/study_reciprocal.py and its --gain study (reference model, Table size and Gain near a power of two).
+   * - V4
+     - low
+     - The specification put every acquisition's S below 1 + 2^-8 times a power of two. From R = 2^15 on,
+       2^23 + R reaches that bound, and the table's error of up to 2^-9 applies.
+     - The specification's Reciprocal table section states the range for R below 2^15.
+     - None beyond the text; tests/test_model.py checks acquisitions at the default R.
