@@ -39,13 +39,13 @@ beam_edge             Case beam_edge, 542 words whose sums meet both codebook ed
                       angle. Every word, and each word's beam field against the limit of angle plus rate taken from
                       the word itself. Prints the words of each of these eleven kinds and
                       ``FIGURE beam_edge_boundaries N``, their total, and fails when a kind has no word.
-repairs               Cases beat_count and beat_count_reset, then case write_order, source always valid and sink
-                      always ready. Every word. A core reset alone follows the 1,023rd beat of beat_count's last
-                      sweep, and a beat offered during that reset is taken in the first ready cycle. The moved
-                      offsets of users 0 to 15 on pair 0 appear in their azimuth angles (within 0.1 beam), and no
-                      word after the noise packet with both gate terms off has gate 1. write_order starts after a
-                      second core reset between packets, which leaves the engine idle and the stores at their
-                      defaults.
+repairs               Cases beat_count and beat_count_reset, then cases write_order and queue_full, source always
+                      valid and sink always ready. Every word. A core reset alone follows the 1,023rd beat of
+                      beat_count's last sweep, and a beat offered during that reset is taken in the first ready
+                      cycle. The moved offsets of users 0 to 15 on pair 0 appear in their azimuth angles (within
+                      0.1 beam), and no word after the noise packet with both gate terms off has gate 1. write_order
+                      and queue_full each start after a further core reset between packets, which leaves the engine
+                      idle and the stores at their defaults.
 alternating           Case acquisition after power-up, then cases alternating and alternating_stall, each after a core
                       reset between packets, source always valid and sink ready outside the stall. Every word. In
                       acquisition the first and second report of every user and axis have the angle within 3,277 units
@@ -60,9 +60,9 @@ alternating           Case acquisition after power-up, then cases alternating an
                       each), the cycles of each run of sweeps and ``FIGURE alternating_stall_lost_cycles N``.
 ===================== ===================================================================================================
 
-Each part of the last two runs covers one repair of release 2.1 and was seen to fail before it. On release 2.0's RTL
-with the committed cases, both runs fail at word 1, because the gain repair changes the first update of a track from
-its defaults. With cases written by release 2.0's model, repairs fails in beat_count at word 512
+Each part of the last two runs except queue_full covers one repair of release 2.1 and was seen to fail before it.
+On release 2.0's RTL with the committed cases, both runs fail at word 1, because the gain repair changes the first
+update of a track from its defaults. With cases written by release 2.0's model, repairs fails in beat_count at word 512
 (``014000fff8000ab4`` where the model gives ``01000200fc010fd5``), and alternating fails in acquisition with 688 of
 1,024 reports off (``00007e00007dc100`` for z = ``7e0000``). In a copy of the bench without acquisition, alternating
 fails with 8,118 cycles lost in the 19 sweeps of 256 and 16 users, and without acquisition and the four runs of
@@ -70,6 +70,14 @@ sweeps it fails in the stall segment with 1,798 cycles lost after the stall. wri
 has no write queue. On a first form of the measurement-buffer queue, without its check for a queued address,
 repairs passes beat_count and fails at word 1,277, the 97th of write_order (``000000ffd7003dd4`` where the model
 gives ``000000ffd6003ce1``).
+
+queue_full is the only part that fills the queue of deferred measurement writes. Its six cut packets write pair 0 of
+user 0 while the engine reads that macro, so each write queues behind the one before, and the first beat of the next
+sweep waits on the grant for 2 cycles before it joins the queue behind them. Without this part, coverage misses the
+ingest's branch for a write held by the grant. In a scratch copy of the RTL whose queue takes a write when full
+(queue_room held at 1), repairs passes beat_count and write_order and fails at word 1,533, the first of queue_full's
+last sweep (``000000ffe500573a`` where the model gives ``000000ffdf004d7f``). Every other run passes on that copy.
+With head_go removed from the full-queue term of queue_room, the run stops inside queue_full and the watchdog fails it.
 
 The limit changes the expected words of extremes as well. Release 1.3, in which this bench and its cases were patches
 of the ECO level, checked in CI that the runs beam_edge and extremes fail on release 1.2's RTL, with

@@ -786,6 +786,18 @@ def case_write_order():
     return beats
 
 
+def case_queue_full():
+    # Six packets cut on pair 1 of user 0 write pair 0 of user 0 in bank 0 while the engine reads that macro for the
+    # 32-user sweep, so each write queues behind the one before and the queue fills. The next sweep's first beat then
+    # waits on the grant until the oldest entry leaves, and must land after all six.
+    scene = Scene(812)
+    beats = sweep_packet(scene.sweep(32)) + sweep_packet(scene.sweep(16))
+    for _ in range(6):
+        beats += sweep_packet(scene.sweep(1)[:2])
+    beats += sweep_packet(scene.sweep(32))
+    return beats
+
+
 BUILDERS = {
     "workload": case_workload,
     "config": case_config,
@@ -800,6 +812,7 @@ BUILDERS = {
     "alternating": case_alternating,
     "alternating_stall": case_alternating_stall,
     "write_order": case_write_order,
+    "queue_full": case_queue_full,
 }
 
 # a case that follows a core reset at the end of another case

@@ -1307,12 +1307,12 @@ module pyxis_bt_tb;
 
   // rewritten measurement addresses, with the source always valid and the sink always ready
 
-  task automatic run_write_order();
-    restart_case("write_order", 0.0);
+  task automatic run_rewrite(string name);
+    restart_case(name, 0.0);
     wait (received_count == expect_length);
     wait_for_source();
     core_cycles(2000);
-    $display("write_order: %0d beats and %0d words checked", main_beats, main_words);
+    $display("%s: %0d beats and %0d words checked", name, main_beats, main_words);
   endtask
 
   // acquisition across the codebook
@@ -1589,7 +1589,8 @@ module pyxis_bt_tb;
       "reset_min": run_reset_min();
       "repairs": begin
         run_beat_count();
-        run_write_order();
+        run_rewrite("write_order");
+        run_rewrite("queue_full");
       end
       "alternating": begin
         run_acquisition();
