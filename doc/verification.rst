@@ -104,11 +104,10 @@ of an axis takes the loop output of the first.
 Mutants
 -------
 
-Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. On release 2.0's RTL (commit b6bd6e7)
-the benches caught 29 of 30 mutants over all modules and 19 of 20 in control logic. The RTL changes of release 2.0
-moved the draw, and two mutants survived. Neither changes anything that the ports can show in a zero-delay
-simulation, and the command's proof did not decide either within its time, so they stand as survivors. The locked
-testbench can't be extended, and no test at the ports can catch them.
+Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. On release 2.1's RTL (commit 7a36d4f)
+the benches caught 29 of 30 mutants over all modules and 19 of 20 in control logic, the same draw and the same two
+survivors as on release 2.0's RTL (commit b6bd6e7). Neither changes anything that the ports can show in a zero-delay
+simulation, and the command's proof did not decide either within its time, so they stand as survivors.
 
 * u_combiner's valid[15] stuck at 1. It feeds only the clock gates of the combiner's last stages and angle_valid, which
   the engine loop reads in an assertion alone, so the last stages load in every cycle and the data of empty slots is
@@ -125,11 +124,12 @@ pointer cannot advance past a word.
 Coverage
 --------
 
-``signoff run signoff/pyxis_bt.toml --only coverage`` reached 98.6% of lines and 96.3% of branches before exclusions,
-and every counted line and branch with them. Seven branches of the engine loop cannot be reached by any input, and two
-[[coverage.exclude]] entries in signoff/pyxis_bt.toml give the proof. P01 starts at zero and K1 is never negative, so
-every stored context has 0 <= P01 <= P00. The predicted P00 and P01 sums are then never negative, P11' - K1 P01' never
-exceeds P11', and the gain products stay below the limits of K0 and K1.
+``signoff run signoff/pyxis_bt.toml --only coverage`` on release 2.1's RTL counts 613 of 613 lines and 199 of 199
+branches, with the case queue_full in run repairs (198 of 199 without it). Two [[coverage.exclude]] entries in
+signoff/pyxis_bt.toml leave out 11 of 324 points, branches of the engine loop that no input can reach, and give the
+proof. P01 starts at zero and K1 is never negative, so every stored context has 0 <= P01 <= P00. The predicted P00 and
+P01 sums are then never negative, P11' - K1 P01' never exceeds P11', and the gain products stay below the limits of K0
+and K1.
 
 Four-state reset check
 ----------------------
@@ -192,3 +192,8 @@ checks of both (bench, coverage, mutants, gatesim, equiv, rtl, crossings) passed
 netlists. After freeze an RTL change needs a reason from a report, a review or a failing test. Commit 8b4f103 changed
 the RTL after the freeze to carry the beam index of release 1.3's specification, which ECO beam_edge had made on
 release 1.2's database.
+
+Release 2.1 unfroze the RTL for three repairs, each with a failing test as its reason: the ingest's beat count
+(commit 336349e), the measurement buffers' queue of deferred writes (03da46b, sized to six entries at 7a36d4f, since
+eight raised the floorplan utilisation to 57.2%) and the acquisition gain (9d5ff55). The RTL is frozen again at commit
+7a36d4f, before release 2.1's full run.
