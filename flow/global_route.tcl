@@ -1,7 +1,9 @@
 # lower layers carry the pin access of every row, so global routing leaves them more room and moves
-# long wires up to M4 to M6, which the routed run p10 left mostly free
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.4
+# long wires up to M4 to M6, which the routed run p10 left mostly free. The reroute after the stage's slew repair
+# needs some headroom on M2 and M3 as well: at 0.55 and 0.4 it ended in congestion in run p23, whose first route had
+# needed 12 of 30 extra iterations to clear an overflow at the clock roots of the report FIFO's 64 entries
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # hold repair with delay cells
