@@ -58,8 +58,9 @@ VSS    15    32.91, 82.91, 132.91, 182.91, 232.91         32.66, 82.66, 132.66
 
 signoff/bumps.toml lists the feed points (make bumps writes it from the floorplan). The static drop limit is 3% of
 0.7 V (21 mV) for each rail, and it is the block's whole share: the drop in the chip's own grid and bumps adds to it,
-so the chip must either hold its own part to nothing or take part of the 3%. The drop figures and the power at which
-they were signed off are in the drop report (see Static drop below).
+so the chip must either hold its own part to nothing or take part of the 3%. The drop is taken with each memory at
+its full-activity draw (2.5 mW a 256x64, 4 mW a 256x128) at any access rate, and the drop report gives the figures
+with the power at which they were taken (see Static drop below).
 
 Clocks
 ------
@@ -219,10 +220,18 @@ Static drop
 ``make ir`` writes the drop report and map from the drop analysis of a sign-off run. VIEWS_SIGNOFF names the run's
 folder (build/signoff/pyxis_bt by default, where signoff run writes), and VIEWS_BUMPS the feed points that the run
 was given (signoff/bumps.toml by default). scripts/ir_map.py draws the map. The target fails when the run has no drop
-analysis, or was fed at another number of points than the file lists. The sign-off runs of release 1.1, on run
-p14's ECO stage's database, and of release 1.2 (run p16), on its own, with the 20 VDD and 15 VSS pads of
-signoff/bumps.toml, each gave the following at 63.6 mW (mode func, TT, 0.7 V, with each memory at its full-activity
-figure). Both rails are well inside the 3% budget.
+analysis, or was fed at another number of points than the file lists.
+
+Sign-off charges each memory its Liberty power on the workload plus the limits' macro_mw (2.372 mW a 256x64,
+3.872 mW a 256x128), which is at least the memory's full-activity draw at any access rate, and the standard cells
+their power on the workload. The report gives the power at which the drop was taken, the memories' part of it, and
+beside them the block's and the memories' power on the workload, which is sign-off's workload_power_mw, power_mw
+less the 30.128 mW that the full-activity charge adds to the memories' workload draw.
+
+The sign-off runs of release 1.1, on run p14's ECO stage's database, and of release 1.2 (run p16), on its own, with
+the 20 VDD and 15 VSS pads of signoff/bumps.toml, each gave the following at 63.6 mW (mode func, TT, 0.7 V), with
+every macro clocked in every cycle and so at its full-activity draw. Both rails are well inside the 3% budget.
+Release 2.0's drop was taken at its workload power instead (see Release 2.0 below).
 
 ====== ========== ============ ========== ==========================================================
 Rail   Worst (mV) Worst (%)    Mean (mV)  Worst place (um)
@@ -324,9 +333,9 @@ Release 2.0 (power recovery)
 
 Release 2.0 keeps release 1.3's function, pins, outline, bumps and constraints, and is implemented again from
 synthesis to GDS: every macro is clocked through a gate of its own, the clock tree's buffers are sized for their
-loads, and the engine loop's stages share one gate. It is not signed off yet. The figures below come from its first
-full run, p21, and from its ECO stage run again on p21's routed database (p21b, runs/p21_power.rst), whose timing
-models views/ holds.
+loads, and the engine loop's stages share one gate. Its release run p22 (runs/p22_release.rst) signed it off with the
+figures of run p21b, its ECO stage run again on p21's routed database (runs/p21_power.rst), which the table and the
+text below give.
 
 ================================ ====================================================================================
 View                             Release 2.0
@@ -342,8 +351,9 @@ drop report                      taken again, at the new power
 
 The block draws 33.2 mW on the workload at TT, where release 1.3.1 drew 63.6 mW, all of it from the one VDD rail and
 returned on VSS: 13.6 mW in the macros (38.1), 4.4 mW in the clock network (10.2), 8.4 mW combinational, 6.8 mW
-sequential. The static drop is 5.05 mV (0.72%) on VDD and 5.94 mV (0.85%) on VSS, both worst at a clock buffer by
-the north edge, against 5.5 and 5.6 mV in release 1.3.1, so the chip's share of the 3% is unchanged in practice.
+sequential. Its static drop, 5.05 mV (0.72%) on VDD and 5.94 mV (0.85%) on VSS, was taken at those 33.2 mW, with
+each memory at its draw on the workload and not at the full-activity draw that the drop budget assumes. Release 2.1
+takes the drop on that basis again (see Static drop).
 
 The trees are new, so every arc moves. scripts/compare_liberty.py (make views-arcs) compared p21b's timing models
 with release 1.3.1's table by table: 765 of 776 tables differ in each func model and 761 of 772 in each shift model,

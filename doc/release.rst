@@ -1,6 +1,22 @@
 Releases
 ========
 
+Release 2.1 (not signed off)
+----------------------------
+
+Release 2.1 repairs three faults of release 2.0's function.
+
+* The ingest read the sweep beat count in every packet mode, so a configuration packet after a 1,023-beat sweep kept
+  only its first data beat.
+* The engine's gain at an acquisition was 2^-9 short, which put the angle up to a quarter of a beam off the
+  measurement.
+* A measurement write that met the engine's run of reads on its macro stopped the ingest until the run ended.
+
+The RTL is frozen at commit 7a36d4f, and release 2.0's outline, pins, bumps and constraints are kept. The locked
+limits now charge each memory at least its full-activity draw for the static drop, and the power goal is power_mw
+less the 30.128 mW that this adds. Its first full run p23 stopped at global routing, and it is not signed off
+(runs/p23_repairs.rst).
+
 Release 2.0
 -----------
 
@@ -32,6 +48,8 @@ hold cells                     3,051          1,441
 static drop VDD, VSS           0.78%, 0.80%   0.72%, 0.85%
 ============================== ============== ==============
 
+The static drop of this table was taken at the power of its first row, with each memory at its draw on the
+workload, and not at the full-activity draw of 2.5 mW a 256x64 and 4 mW a 256x128 that the drop budget assumes.
 Every figure that rests on the memories' typical-only views, derated by 10%, is an estimate. Known weaknesses of this
 release, listed in the README: the macros of measurement buffers 4 to 6 lead their enable registers by -5.1 to
 +1.2 ps at FF, where the plan asks for release 1.3.1's 15.6 ps, and three attempts to mend it missed

@@ -570,10 +570,20 @@ single point for each bump, and the pads add the rest of the margin. With pads, 
 BUFx24 clock delay buffer (delaybuf_6_core_clk at 214.5, 39.7 um) in the channel between the two track memories at the
 south-east corner. Away from it, 99.9% of the cell pins see less than 3.9 mV on VDD and 3.4 mV on VSS.
 
+The drop is analysed with each memory at its full-activity draw at any access rate, and the standard cells at their
+power on the workload. Sign-off adds the limits' macro_mw (2.372 mW a 256x64, 3.872 mW a 256x128) to the fakeram
+Liberty's own power, which follows the access rate once the macro's clock is gated and is never below its leakage of
+0.129 mW. Up to release 1.3.1 every macro was clocked in every cycle, so the same basis held with smaller adders.
+Release 2.0's drop was taken with the memories at their workload draw, which is not this basis.
+
 Power
 -----
 
-Release 1.3.1 draws 63.6 mW on the workload. The figures below are sign-off's power check on its final database
+Sign-off's power_mw carries the memories' full-activity charge of the drop analysis (see Power grid), 30.128 mW more
+than their draw on the workload, so the block's power on the workload is power_mw less 30.128 mW
+(workload_power_mw in signoff/pyxis_bt.toml), which the power goal holds to 46.0 mW.
+
+Release 1.3.1 drew 63.6 mW on the workload, under the limits of its time. The figures below are sign-off's power check on its final database
 (run p20): typical corner, 800 MHz, with the activity of the bench run workload simulated on the netlist. The
 memories' part rests on the fakeram views and the limits' added macro power, so it is an estimate. The chip carries
 four copies of the block, and release 2.0 implements the block again at release 1.3's function, speed, pins and
@@ -582,7 +592,7 @@ outline to cut that figure.
 ================== ======== ========================================================================================
 Group              mW       Content
 ================== ======== ========================================================================================
-memories           38.06    clock pin 30.1 (2.15 mW a macro), leakage 1.80, the limits' macro power 6.08
+memories           38.06    clock pin 30.1 (2.15 mW a macro), leakage 1.80, the limits' macro power of the time 6.08
 clock network      10.23    2,071 BUFx24 (9.48 mW), 47 sink buffers, 156 gates, 1,029 dummy loads of the builder
 combinational      8.46
 sequential         6.85     13,524 registers, mostly their clock pins

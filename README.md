@@ -40,7 +40,19 @@ beside a 4-thread trial) ends **SIGNOFF PASS** with the record compared, 30 chec
 `signoff run --release` on the same build passes. It draws 33.2 mW on the workload against release 1.3.1's
 63.6 mW, with 4.4 mW in the clock network against 10.2 mW, and holds +8.44 ps of hold at FF against the goal of
 +6 ps. Three measurement buffers still lead their enable registers by -5.1 to +1.2 ps at FF, where the plan asks for
-release 1.3.1's 15.6 ps, and three attempts to mend it missed (Open).
+release 1.3.1's 15.6 ps, and three attempts to mend it missed (Open). Its static drop was taken at those 33.2 mW,
+with each memory at its draw on the workload rather than at the full-activity draw that the drop budget assumes.
+
+Release 2.1 repairs three faults of release 2.0's function, each shown by a bench run that fails on release 2.0's RTL
+(doc/verification.rst): the ingest reads the sweep beat count in sweep packets only (interface description,
+Configuration packet), the engine's gain takes 2^16 - 1 - f as its reciprocal just above a power of two, so that an
+acquisition lands on the measurement within the angle noise (specification, Reciprocal table), and the measurement
+buffers hold the writes that meet the engine's reads in a queue of six, so that the ingest keeps one beat a cycle
+while both work in one bank (specification, Engine read against ingest write). Its RTL is frozen at commit 7a36d4f,
+and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
+signed off yet: its first full run p23 stopped at global routing, and commit 9b87255 gives the router more room on M2
+and M3 (runs/p23_repairs.rst). The locked limits now charge each memory at least its full-activity draw for the
+static drop, and the power goal is restated on that basis (Targets below).
 
 ## Targets and results
 
@@ -52,7 +64,7 @@ limits' added macro power, so they are estimates.
 
 | Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0 (p22; p21 where named) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 46.0 mW (release 2.0) | 63.6 mW | 33.2 mW |
+| Power on the workload | at most 46.0 mW (release 2.0); sign-off's power_mw less the 30.128 mW that the limits add to the memories since release 2.1 | 63.6 mW | 33.2 mW |
 | Clock network power | at most 8.2 mW (release 2.0) | 10.2 mW | 4.4 mW |
 | Memories' power | none set | 38.1 mW | 13.6 mW |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
@@ -71,7 +83,7 @@ limits' added macro power, so they are estimates.
 | Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 56.0%, 60.4% |
 | SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) | 0.79% (649 of 82,197) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes | the same; chain flush passes |
-| Static IR drop | 3% per rail | VDD 0.78%, VSS 0.80% at 63.6 mW | VDD 0.72%, VSS 0.85% at 33.2 mW |
+| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.78%, VSS 0.80% at 63.6 mW, every macro clocked in every cycle | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | 0 router violations, 0 DRC beyond the stock markers |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% | pass; lines and branches 100% |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS (p21: FAIL on rebuilt and hold) |
@@ -94,7 +106,8 @@ placed database in both modes and the floorplan check's fault cases. That is wha
 checkout of commit 1a3234a with an empty HOME and 8 threads it took 1,078 s, with the machine otherwise idle, and
 at commit 4bcf7a5 1,353 s.
 At commit dd9684a, with 4 threads and an ECO stage of 11 threads beside it, it took 1,681 s. At commit 5e4ddc5, with the ECO level's
-checks and 8 threads on an idle machine, it took 841 s. The
+checks and 8 threads on an idle machine, it took 841 s. At commit 3475b96, with 4 threads beside a flow run of 11
+threads, it took 2,117 s. The
 pending list, of misses that may stand open while work lands, is tb/pending, which is locked with the testbench.
 
 | Target | What it does |
@@ -145,10 +158,13 @@ RTL change needs a reason from a report, a review or a failing test. Commit 8b4f
 when it folded in ECO beam_edge, and its reason is the beam index of release 1.3's specification. Release 2.0's
 power changes (the macro gates, u_ingest's gates and the engine loop's single gate, each with its reason in the
 specification's power section and in runs/t21_clock_trees.rst) came at commit b6bd6e7, and the RTL is frozen again
-there, before release 2.0's first full run p21.
+there, before release 2.0's first full run p21. Release 2.1's three repairs (commits 336349e, 03da46b and 9d5ff55, each with a
+failing bench run as its reason) and the queue's depth of six (7a36d4f, since eight raised the floorplan utilisation
+to 57.2%) unfroze it once more, and it is frozen again at 7a36d4f.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
-(38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. The flow sets it as DIE_AREA
+(38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. Release 2.1's RTL gives
+56.9% in the same outline (run p23). The flow sets it as DIE_AREA
 and CORE_AREA, and the floorplan check holds the settings and the database to it.
 
 ## Open
