@@ -39,9 +39,9 @@ floorplan, pins and bumps, and takes again the netlist, GDS, Liberty, SPEF, SDC 
 ============================== ============== ==============
 Figure                         Release 1.3.1  Release 2.0
 ============================== ============== ==============
-power on the workload          63.6 mW       33.2 mW
-clock network                  10.2 mW       4.4 mW
-memories                       38.1 mW       13.6 mW
+power on the workload          63.6 mW        33.2 mW
+clock network                  10.2 mW        4.4 mW
+memories                       38.1 mW        13.6 mW
 setup at SS, func              +15.2 ps       +21.2 ps
 hold at FF, both modes         +3.8 ps        +8.44 ps
 hold cells                     3,051          1,441

@@ -63,6 +63,8 @@ t22a  p21, copies at driver  clock tree   0 [31]_   0         n/a       n/a   n/
 t22b  p21, feed buffers      final [31]_  n/a       n/a       n/a       n/a   0        n/a   n/a       n/a      n/a
 t22c  t22a, copies sized     clock tree   0 [31]_   0         n/a       n/a   n/a      n/a   n/a       n/a      n/a
 p22   e8ba55f, make signoff  final [32]_  +21       0         n/a       +8.4  0        0     79,872    82,197   12,092
+t27   9d5ff55, queue of 8    floorplan    n/a [33]_ n/a       n/a       n/a   n/a      n/a   82,910    n/a      n/a
+p23   7a36d4f, make signoff  global route n/a [34]_ n/a       n/a       n/a   n/a      n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -165,6 +167,14 @@ instance count were not taken, and its area is the placer's design area less the
 .. [32] The release run of e8ba55f from an empty build at 11 threads: SIGNOFF PASS with the record compared, every
    figure and view equal to p21b's, and signoff run --release passes. Release 2.0.
 
+.. [33] Release 2.1's repaired RTL with a queue of eight deferred writes: utilisation 57.2% at the floorplan, outside
+   the floorplan check's band of 56% +- 1, so the queue was cut to six entries. The trial routed with 0 violations and
+   was stopped in its ECO stage (runs/p23_repairs.rst).
+
+.. [34] make signoff of 7a36d4f from an empty build at 11 threads (56.9% at the floorplan) stopped at global routing
+   with GRT-0116 after the slew repair's 288 buffers. Commit 9b87255 widens M2 and M3 for the router, and the run
+   went on from its clock-tree database at that commit.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23.
