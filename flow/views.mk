@@ -137,6 +137,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call ti
 # sign-off's own drop analysis is the source, so the report is only as fresh as the run in VIEWS_SIGNOFF, and
 # VIEWS_BUMPS must list the feed points that run was given
 VIEWS_SUPPLY = 0.7
+VIEWS_LIMITS = $(VIEWS_ROOT)/signoff/pyxis_bt.limits.toml
+VIEWS_CONFIG = $(VIEWS_ROOT)/signoff/pyxis_bt.toml
 $(VIEWS_OUT)/pyxis_bt.ir.png: $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROOT)/scripts/ir_map.py
 	@mkdir -p $(VIEWS_LOGS)
 	$(PYTHON) $(VIEWS_ROOT)/scripts/ir_map.py $@ $(VIEWS_SUPPLY) $(VIEWS_SIGNOFF)/ir/VDD.voltage.csv \
@@ -144,9 +146,9 @@ $(VIEWS_OUT)/pyxis_bt.ir.png: $(VIEWS_SIGNOFF)/report.json $(VIEWS_ROOT)/scripts
 	$(view_check)
 
 $(VIEWS_OUT)/pyxis_bt.ir.txt: $(VIEWS_OUT)/pyxis_bt.ir.png $(VIEWS_SIGNOFF)/report.json $(VIEWS_BUMPS) \
-		$(VIEWS_SCRIPTS)/ir_report.py
+		$(VIEWS_SCRIPTS)/ir_report.py $(VIEWS_LIMITS) $(VIEWS_CONFIG) $(VIEWS_OUT)/pyxis_bt.v
 	$(PYTHON) $(VIEWS_SCRIPTS)/ir_report.py $(VIEWS_SIGNOFF) $(VIEWS_BUMPS) $(VIEWS_SUPPLY) \
-		$(notdir $<) > $@ || { rm -f $@; exit 1; }
+		$(notdir $<) $(VIEWS_LIMITS) $(VIEWS_CONFIG) $(VIEWS_OUT)/pyxis_bt.v > $@ || { rm -f $@; exit 1; }
 	$(view_check)
 
 # committed views
