@@ -78,3 +78,14 @@ database of that logic, and 56.9% in p23's log), inside the band, and five entri
 the random streams show: the queue of six was full in 19 of the 63 streams that passed the bench's checks with both
 RTLs. The other 33 stop at the bench's bound of four lost cycles a sweep with both, since their sizes change in more
 than two steps.
+Global routing, at commit 9b87255
+---------------------------------
+
+The first route needed 18 extra iterations and ended without overflow. The slew repair took 270 buffers in 121 nets
+and the reroute fitted, and the timing repair ended at +0.07 ps of setup and +10.0 ps of hold at SS, with no
+overflow left (M2 to M7 at 21.3% usage)::
+
+    final |       5 |    1232 |      257 |     12 |    30 |    +0.1% |    0.072 |        0.0 |        0.0 |      0 |
+    Total          4507554        960672           21.31%             0 /  0 /  0
+
+Detailed routing started 3 h 14 min after the run's first start.
