@@ -65,6 +65,7 @@ t22c  t22a, copies sized     clock tree   0 [31]_   0         n/a       n/a   n/
 p22   e8ba55f, make signoff  final [32]_  +21       0         n/a       +8.4  0        0     79,872    82,197   12,092
 t27   9d5ff55, queue of 8    floorplan    n/a [33]_ n/a       n/a       n/a   n/a      n/a   82,910    n/a      n/a
 p23   7a36d4f, make signoff  global route n/a [34]_ n/a       n/a       n/a   n/a      n/a   n/a       n/a      n/a
+p23   9b87255, make signoff  global route 0 [34]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
