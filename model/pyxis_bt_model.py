@@ -241,8 +241,10 @@ def update_stages(context, z, pair, config, table=RECIP):
     first = pair % 2 == 0
     r = config.r[pair]
 
-    # predict
-    if first and context.age != 255:
+    # predict, or restart a lost track from rate 0 and the default covariance
+    if context.age == 255:
+        predicted = replace(context, rate=0, p00=DEFAULT_CONTEXT.p00, p01=0, p11=DEFAULT_CONTEXT.p11)
+    elif first:
         angle = sat_s(context.angle + context.rate, 24)
         p00 = sat_u(context.p00 + 2 * context.p01 + context.p11 + config.q0[axis], 24)
         p01 = sat_s(context.p01 + context.p11, 24)

@@ -86,9 +86,15 @@ module pyx_engine_loop
     predict_p01 = $signed({{2{context_s0.p01[23]}}, context_s0.p01}) + $signed({2'b00, context_s0.p11});
     predict_p11 = {1'b0, context_s0.p11} + {9'd0, noise_q1_s0};
 
-    // a track at age 255 skips the predict
+    // A track at age 255 skips the predict and starts again from rate 0 and the default covariance, since the rate
+    // and covariance that a coast leaves would set a false rate from the ungated innovation.
     predicted = context_s0;
-    if (!slot_s0.pair[0] && context_s0.age != 8'd255) begin
+    if (context_s0.age == 8'd255) begin
+      predicted.rate = '0;
+      predicted.p00 = 24'h800000;
+      predicted.p01 = '0;
+      predicted.p11 = 24'h100000;
+    end else if (!slot_s0.pair[0]) begin
       if (predict_angle[24] == predict_angle[23])
         predicted.angle = predict_angle[23:0];
       else
