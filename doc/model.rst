@@ -109,7 +109,8 @@ no other seeds were tried. A table of 8 bits costs about 256 x 16 bits of logic 
 
 The lost tracks do not depend on the table. An interference outlier in the first two sweeps of a track passes the
 gate, which is still wide after acquisition, and its correction sets a wrong rate. The gate then rejects the next
-measurements, the rate is never corrected, and the track coasts until its age reaches 255, when it is acquired again.
+measurements, the rate is never corrected, and the track coasts until its age reaches 255, when it is acquired again
+from rate 0 and the default covariance.
 
 Gain near a power of two
 ------------------------

@@ -4,15 +4,18 @@ Releases
 Release 2.1 (not signed off)
 ----------------------------
 
-Release 2.1 repairs three faults of release 2.0's function.
+Release 2.1 repairs four faults of release 2.0's function.
 
 * The ingest read the sweep beat count in every packet mode, so a configuration packet after a 1,023-beat sweep kept
   only its first data beat.
 * The engine's gain at an acquisition was 2^-9 short, which put the angle up to a quarter of a beam off the
   measurement.
 * A measurement write that met the engine's run of reads on its macro stopped the ingest until the run ended.
+* An acquisition at age 255 kept the rate and covariance that the track's coast had left, took a false rate from its
+  ungated innovation and lost the user again in the next sweep, so a user that had moved beyond the gate was never
+  tracked again.
 
-The RTL is frozen at commit 7a36d4f, and release 2.0's outline, pins, bumps and constraints are kept. The locked
+The RTL is frozen at commit 0818af0, and release 2.0's outline, pins, bumps and constraints are kept. The locked
 limits now charge each memory at least its full-activity draw for the static drop, and the power goal is power_mw
 less the 30.128 mW that this adds. Its first full run p23 stopped at global routing, and it is not signed off
 (runs/p23_repairs.rst).

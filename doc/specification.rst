@@ -104,9 +104,9 @@ The combiner uses RECIP[i] alone. The engine's gain takes the 16 fraction bits f
 * 2^16 - 1 - f where f < 2^8 (m below 1 + 2^-8, i = 0), with a relative error below 2^-15,
 * RECIP[f >> 8] elsewhere, with the error above, up to 2^-9 just above m = 1 + 2^-8.
 
-An acquisition's S lies in the first range for every R below 2^15 (0.03 beam^2, against the default 2621): 2^23 + R from
-the default covariance, 2^24 - 1 + R after a track has coasted to the covariance limit. Its innovation is ungated and can span the codebook, where 2^-9 of gain error would
-put the angle up to a quarter of a beam off the measurement. Inside the gate the innovation is at most a few standard
+An acquisition starts from the default covariance (Kalman engine), so its S is 2^23 + R and lies in the first range for
+every R below 2^15 (0.03 beam^2, against the default 2621). Its innovation is ungated and can span the codebook, where
+2^-9 of gain error would put the angle up to a quarter of a beam off the measurement. Inside the gate the innovation is at most a few standard
 deviations of S, and 2^-9 of it is far below the angle noise. The reference model's study (see Sizing of the
 reciprocal) gives the errors reached.
 
@@ -159,9 +159,10 @@ with measurement z is:
 ====== ==============================================================================================================
 Step   Definition
 ====== ==============================================================================================================
-1      First update with age below 255: a' = sat_s(a + r, 24), P00' = sat_u(P00 + 2 P01 + P11 + q0, 24) (a negative
-       sum gives 0), P01' = sat_s(P01 + P11, 24), P11' = sat_u(P11 + q1, 24). Second update, or age 255:
-       a' = a, P' = P. In all cases r' = r.
+1      First update with age below 255: a' = sat_s(a + r, 24), r' = r, P00' = sat_u(P00 + 2 P01 + P11 + q0, 24)
+       (a negative sum gives 0), P01' = sat_s(P01 + P11, 24), P11' = sat_u(P11 + q1, 24). Second update with age
+       below 255: a' = a, r' = r, P' = P. Age 255, either update: a' = a, r' = 0, P00' = 2^23, P01' = 0,
+       P11' = 2^20.
 2      y = sat_s(z - a', 24), S = P00' + R (25 bits)
 3      e = floor(log2(S)), f = bits 23:8 of S << (24 - e), i = f >> 8. For S = 0, e = 0 and f = 0.
        s = 2^16 - 1 - f if i = 0, else RECIP[i] (Reciprocal table).
@@ -176,11 +177,15 @@ Step   Definition
 
 P00_n = K0 R and P01_n = K1 R are (1 - K0) P00' and (1 - K0) P01' written without a subtraction. y^2 has 32 fraction
 bits and S has 20, so G carries the factor 2^12 of the comparison y^2 <= gamma S. An age of 255 marks a track that has
-never been acquired or has coasted for 255 sweeps. It skips the predict and takes its next measurement without the
-gate. With the default covariance this sets the angle to within R / S of the measurement (0.04 beam at the codebook's
-edge with the default R, inside the angle noise), so the same sweep's second measurement passes the gate, and leaves the
-rate and P01 at zero, so the rate is first estimated from the next sweep's angle. Had the predict run, P01' = P11 would have set the rate to about
-a ninth of the first innovation, and a user far from angle 0 would then fail the gate in every later sweep.
+never been acquired or has coasted for 255 sweeps. It skips the predict, starts again from rate 0 and the default
+covariance with its angle kept, and takes its next measurement without the gate. This sets the angle to within R / S of
+the measurement for R below 2^15 (0.04 beam at the codebook's edge with the default R, inside the angle noise), and for
+a larger R the reciprocal's error of up to 2^-9 of the innovation adds to that. The same sweep's second measurement
+then passes the gate, and the rate and P01 stay at zero, so the rate is first estimated from the next sweep's angle. A
+coasted track's own rate and covariance are dropped because its P01 of about 0.5 beam^2 a sweep would take a false
+rate from the ungated innovation and lose the user again in the next sweep. For the same reason the predict does not
+run. P01' = P11 would set the rate to about a ninth of the first innovation, and a user far from angle 0 would then
+fail the gate in every later sweep.
 
 The eight products of one update are K0, K1, K0 y, K1 y, K0 R, K1 R, K1 P01' and y^2 (MULTIPLIER_COUNT = 8).
 

@@ -193,7 +193,7 @@ netlists. After freeze an RTL change needs a reason from a report, a review or a
 the RTL after the freeze to carry the beam index of release 1.3's specification, which ECO beam_edge had made on
 release 1.2's database.
 
-Release 2.1 unfroze the RTL for three repairs, each with a failing test as its reason: the ingest's beat count
+Release 2.1 unfroze the RTL for four repairs, each with a failing test as its reason: the ingest's beat count
 (commit 336349e), the measurement buffers' queue of deferred writes (03da46b, sized to six entries at 7a36d4f, since
-eight raised the floorplan utilisation to 57.2%) and the acquisition gain (9d5ff55). The RTL is frozen again at commit
-7a36d4f, before release 2.1's full run.
+eight raised the floorplan utilisation to 57.2%), the acquisition gain (9d5ff55) and the restart of a coasted track
+at age 255 (0818af0). The RTL is frozen again at commit 0818af0, before release 2.1's full run.

@@ -43,12 +43,14 @@ beside a 4-thread trial) ends **SIGNOFF PASS** with the record compared, 30 chec
 release 1.3.1's 15.6 ps, and three attempts to mend it missed (Open). Its static drop was taken at those 33.2 mW,
 with each memory at its draw on the workload rather than at the full-activity draw that the drop budget assumes.
 
-Release 2.1 repairs three faults of release 2.0's function, each shown by a bench run that fails on release 2.0's RTL
+Release 2.1 repairs four faults of release 2.0's function, each shown by a bench run that fails on release 2.0's RTL
 (doc/verification.rst): the ingest reads the sweep beat count in sweep packets only (interface description,
 Configuration packet), the engine's gain takes 2^16 - 1 - f as its reciprocal just above a power of two, so that an
-acquisition lands on the measurement within the angle noise (specification, Reciprocal table), and the measurement
+acquisition lands on the measurement within the angle noise (specification, Reciprocal table), the measurement
 buffers hold the writes that meet the engine's reads in a queue of six, so that the ingest keeps one beat a cycle
-while both work in one bank (specification, Engine read against ingest write). Its RTL is frozen at commit 7a36d4f,
+while both work in one bank (specification, Engine read against ingest write), and a track that coasts to age 255
+starts again from rate 0 and the default covariance, so that a user who has moved beyond the gate is held again
+(specification, Kalman engine). Its RTL is frozen at commit 0818af0,
 and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
 signed off yet: its first full run p23 stopped at global routing, and commit 9b87255 gives the router more room on M2
 and M3 (runs/p23_repairs.rst). The locked limits now charge each memory at least its full-activity draw for the
@@ -158,9 +160,9 @@ RTL change needs a reason from a report, a review or a failing test. Commit 8b4f
 when it folded in ECO beam_edge, and its reason is the beam index of release 1.3's specification. Release 2.0's
 power changes (the macro gates, u_ingest's gates and the engine loop's single gate, each with its reason in the
 specification's power section and in runs/t21_clock_trees.rst) came at commit b6bd6e7, and the RTL is frozen again
-there, before release 2.0's first full run p21. Release 2.1's three repairs (commits 336349e, 03da46b and 9d5ff55, each with a
-failing bench run as its reason) and the queue's depth of six (7a36d4f, since eight raised the floorplan utilisation
-to 57.2%) unfroze it once more, and it is frozen again at 7a36d4f.
+there, before release 2.0's first full run p21. Release 2.1's repairs (commits 336349e, 03da46b, 9d5ff55 and
+0818af0, each with a failing bench run as its reason) and the queue's depth of six (7a36d4f, since eight raised the
+floorplan utilisation to 57.2%) unfroze it once more, and it is frozen again at 0818af0.
 
 The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um
 (38,816.8 um2, 1.50:1) inside a 2.16 um margin, at 56.0% utilisation at the floorplan. Release 2.1's RTL gives
