@@ -46,6 +46,13 @@ repairs               Cases beat_count and beat_count_reset, then cases write_or
                       0.1 beam), and no word after the noise packet with both gate terms off has gate 1. write_order
                       and queue_full each start after a further core reset between packets, which leaves the engine
                       idle and the stores at their defaults.
+                      Case reacquire follows a last core reset. Its users 0 to 15 are held at one angle on each axis
+                      for 10 sweeps and then moved, and every report of a track from its acquisition on must carry the
+                      beam index of its calibrated angle with gate 1. A track moved by more than 13 beams must keep
+                      gate 0 until the 255th sweep after the move, whose report has rate 0 and the angle within 3,277
+                      units of the measurement. One moved by less than 11 beams must be taken back by the gate before
+                      that, keep gate 1 from then on and carry its beam from two sweeps later. Prints
+                      ``FIGURE reacquire_sweeps N``, the most sweeps from a move until a track stays on its new beam.
 alternating           Case acquisition after power-up, then cases alternating and alternating_stall, each after a core
                       reset between packets, source always valid and sink ready outside the stall. Every word. In
                       acquisition the first and second report of every user and axis have the angle within 3,277 units
@@ -78,6 +85,15 @@ ingest's branch for a write held by the grant. In a scratch copy of the RTL whos
 (queue_room held at 1), repairs passes beat_count and write_order and fails at word 1,533, the first of queue_full's
 last sweep (``000000ffe500573a`` where the model gives ``000000ffdf004d7f``). Every other run passes on that copy.
 With head_go removed from the full-queue term of queue_room, the run stops inside queue_full and the watchdog fails it.
+
+reacquire covers the restart of a track at age 255 (commit 0818af0), which starts the update from rate 0 and the default
+covariance. The widest gate with the default noise terms is 3 sqrt(16 + R), just over 12 beams, so a track moved further
+is taken back only by that update. On the RTL before the commit, repairs fails in reacquire at word 10,045, user 0's
+acquisition 255 sweeps after its move from -25 to +25 beams (``00401b019b18fdcc`` where the model gives
+``004019000018fbe4``, a rate of 1.6 beams a sweep in place of 0). With expected words from the model before the repair,
+every word matches and the run fails in the check of the calibrated beams alone, with 568 misses from the same word. The
+coasted rate and covariance give every far track a false rate, and 27 of the 28 leave their beam in the next sweep. The
+one moved onto -128 beams keeps index 8'h80, which the codebook limit holds.
 
 The limit changes the expected words of extremes as well. Release 1.3, in which this bench and its cases were patches
 of the ECO level, checked in CI that the runs beam_edge and extremes fail on release 1.2's RTL, with

@@ -728,6 +728,84 @@ def case_acquisition():
     return beats
 
 
+# re-acquisition after a move beyond the gate
+
+# With the default noise terms a coast widens the gate to at most 3 sqrt(16 + R) beams, about 12, so a track moved
+# further takes no measurement until the second update of the 255th sweep after the move, which meets age 255.
+REACQUIRE_HELD_SWEEPS = 10
+REACQUIRE_MOVED_SWEEPS = 255 + 20
+REACQUIRE_GATE_REACH = 12
+REACQUIRE_FIXED = {
+    # a still user 50 beams away, and its mirror
+    (0, 0): (-25, 25),
+    (0, 1): (25, -25),
+
+    # the largest and smallest moves beyond the gate
+    (1, 0): (-60, 60),
+    (1, 1): (60, -60),
+    (2, 0): (3, 17),
+    (2, 1): (-3, -17),
+
+    # onto both codebook edges
+    (3, 0): (110, 127),
+    (3, 1): (-100, -128),
+
+    # within the widest gate, taken back before age 255
+    (14, 0): (0, 5),
+    (14, 1): (-20, -29),
+    (15, 0): (40, 30),
+    (15, 1): (8, 11),
+}
+
+
+def reacquire_tracks():
+    # (held, moved) in whole beams, by user and axis
+    rng = random.Random(913)
+    tracks = {}
+    for user in range(GROUP_USERS):
+        for axis in range(2):
+            if (user, axis) in REACQUIRE_FIXED:
+                tracks[user, axis] = REACQUIRE_FIXED[user, axis]
+                continue
+            held = rng.randint(-40, 40)
+            moved = 200
+            while abs(moved) > 127:
+                moved = held + rng.choice((-1, 1)) * rng.randint(14, 120)
+            tracks[user, axis] = (held, moved)
+    return tracks
+
+
+def reacquire_calibration(tracks, moment):
+    beats = []
+    for pair in range(PAIRS):
+        offsets = [256 * tracks[user, pair // 2][moment] for user in range(GROUP_USERS)]
+        words = [calibration_word(16384, 0, ACQUISITION_SLOPE, offset) for offset in offsets]
+        beats += calibration_packet(pair, 0, words)
+    return beats
+
+
+def check_reacquired(tracks, reports):
+    sweeps = sweep_words(reports)
+    first = REACQUIRE_HELD_SWEEPS + 254
+    for sweep, words in enumerate(sweeps[first:], first):
+        for word in words:
+            held, moved = tracks[word >> 56, word >> 55 & 1]
+            assert word >> 54 & 1 and word >> 40 & 0xFF == moved & 0xFF, (sweep, hex(word))
+            if sweep == first and abs(moved - held) > REACQUIRE_GATE_REACH:
+                assert word >> 24 & 0xFFFF == 0, hex(word)
+
+
+def case_reacquire():
+    tracks = reacquire_tracks()
+    beats = reacquire_calibration(tracks, 0)
+    sweep = sweep_packet([ACQUISITION_BEAT] * PAIRS * GROUP_USERS)
+    beats += sweep * REACQUIRE_HELD_SWEEPS
+    beats += reacquire_calibration(tracks, 1)
+    beats += sweep * REACQUIRE_MOVED_SWEEPS
+    check_reacquired(tracks, PyxisBT().run(beats))
+    return beats
+
+
 # back-to-back sweeps of whole groups
 
 def alternating_sizes(large, small, sweeps=19):
@@ -809,6 +887,7 @@ BUILDERS = {
     "beat_count": case_beat_count,
     "beat_count_reset": case_beat_count_reset,
     "acquisition": case_acquisition,
+    "reacquire": case_reacquire,
     "alternating": case_alternating,
     "alternating_stall": case_alternating_stall,
     "write_order": case_write_order,

@@ -27,6 +27,12 @@ module pyxis_bt_tb;
   localparam int SWEEP_LOSS = 4;
   localparam int STALL_LOSS = 120;
   localparam real SINK_STALL_NS = 4000.0;
+  localparam longint GATE_REACH = 12 * BEAM;
+  localparam int AGE_LIMIT_SWEEPS = 255;
+  localparam int SETTLE_SWEEPS = 2;
+  localparam int TRACK_DEFAULTS = 0;
+  localparam int TRACK_FAR = 1;
+  localparam int TRACK_NEAR = 2;
 
   // run options
   string test_name = "workload";
@@ -1315,6 +1321,201 @@ module pyxis_bt_tb;
     $display("%s: %0d beats and %0d words checked", name, main_beats, main_words);
   endtask
 
+  // re-acquisition after a move beyond the gate
+
+  // The case calibrates each axis of users 0 to 15 for an exact measurement, as acquisition does, and later moves it.
+  // With the default noise terms the coast widens the gate to at most 3 sqrt(16 + R) beams, just over 12, so a track
+  // moved further than 13 beams must show gate 0 until the 255th sweep after the move. Its first update then takes the
+  // age to 255, and the second starts from rate 0 and the default covariance and takes the measurement ungated. A
+  // track moved by less than 11 beams is taken back earlier by a gated update that keeps the coasted rate and P01, so
+  // that update leaves a rate of K1 y in the index, and its beam is checked from two sweeps after it.
+  task automatic run_reacquire();
+    longint offset [4][256];
+    longint angle_at [2][256];
+    longint previous [2][256];
+    int kind [2][256];
+    int start [2][256];
+    int ran [2][256];
+    int recovered [2][256];
+    int steady [2][256];
+    logic [66:0] header;
+    logic [63:0] data;
+    logic [64:0] word;
+    longint measured;
+    longint distance;
+    longint error;
+    int first;
+    int position;
+    int stop;
+    int sweep;
+    int since;
+    int users;
+    int user;
+    int axis;
+    int far;
+    int near;
+    int checked;
+    int misses;
+    int longest;
+    bit on;
+    bit required;
+    string reason;
+    string first_miss;
+
+    first = received_count;
+    restart_case("reacquire", 0.0);
+    wait (received_count == expect_length);
+    wait_for_source();
+    core_cycles(2000);
+
+    // a core reset leaves every track at the defaults (age 255) and every offset at 0
+    offset = '{default: '{default: 0}};
+    angle_at = '{default: '{default: 0}};
+    previous = '{default: '{default: 0}};
+    start = '{default: '{default: 1}};
+    kind = '{default: '{default: TRACK_DEFAULTS}};
+    ran = '{default: '{default: 0}};
+    recovered = '{default: '{default: -1}};
+    steady = '{default: '{default: 0}};
+    far = 0;
+    near = 0;
+    checked = 0;
+    misses = 0;
+    first_miss = "";
+    sweep = 0;
+    position = first;
+    for (int index = 0; index < main_beats; index = stop) begin
+      header = case_beat(MAIN, index);
+      stop = case_packet_end(MAIN, index);
+
+      if (header[65]) begin
+        if (header[63:56] != 8'h01)
+          fail("reacquire: the case holds a configuration packet other than calibration");
+        for (int k = 1; k < stop - index; k++) begin
+          data = case_beat(MAIN, index + k)[63:0];
+          user = int'(header[39:32]) + k - 1;
+          if (data[31:0] != 32'h0000_4000)
+            fail($sformatf("reacquire: calibration word %h is not of unity weight", data));
+          if (user < 256)
+            offset[header[49:48]][user] = longint'($signed(data[63:48])) * 256;
+        end
+        continue;
+      end
+
+      for (int k = index; k < stop; k++)
+        if (case_beat(MAIN, k)[31:0] != case_beat(MAIN, k)[63:32])
+          fail($sformatf("reacquire: beat %0d has unequal beams", k));
+      sweep++;
+      users = (stop - index) / 4;
+
+      // track moves
+      for (user = 0; user < users; user++)
+        for (axis = 0; axis < 2; axis++) begin
+          measured = offset[2 * axis][user];
+          if (offset[2 * axis + 1][user] != measured)
+            fail($sformatf("reacquire: the two pairs of user %0d axis %0d differ", user, axis));
+          if (measured != angle_at[axis][user]) begin
+            previous[axis][user] = angle_at[axis][user];
+            angle_at[axis][user] = measured;
+            start[axis][user] = sweep;
+            recovered[axis][user] = -1;
+            steady[axis][user] = 0;
+            distance = measured - previous[axis][user];
+            distance = (distance < 0) ? -distance : distance;
+            if (ran[axis][user] == 0)
+              kind[axis][user] = TRACK_DEFAULTS;
+            else if (distance > GATE_REACH + BEAM)
+              kind[axis][user] = TRACK_FAR;
+            else if (distance < GATE_REACH - BEAM)
+              kind[axis][user] = TRACK_NEAR;
+            else
+              fail($sformatf("reacquire: user %0d axis %0d moves by %0d, too near the widest gate", user, axis,
+                             distance));
+            if (kind[axis][user] == TRACK_FAR)
+              far++;
+            if (kind[axis][user] == TRACK_NEAR)
+              near++;
+          end
+          ran[axis][user]++;
+        end
+
+      for (int w = 0; w < 2 * users; w++) begin
+        if (position + w >= received_count)
+          fail("reacquire: words end inside a sweep");
+        word = received_word[position + w];
+        user = int'(word[63:56]);
+        axis = int'(word[55]);
+        since = sweep - start[axis][user];
+        error = longint'($signed(word[23:0])) - angle_at[axis][user];
+        error = (error < 0) ? -error : error;
+        on = word[54] && word[47:40] == 8'(limited_beam(angle_at[axis][user] + BEAM / 2));
+        required = 1'b1;
+        reason = "";
+        case (kind[axis][user])
+          TRACK_FAR: begin
+            if (since < AGE_LIMIT_SWEEPS - 1) begin
+              required = 1'b0;
+              if (word[54])
+                reason = "gate 1 before age 255";
+            end else if (since == AGE_LIMIT_SWEEPS - 1 && (word[39:24] != 16'd0 || error > ANGLE_NOISE)) begin
+              reason = "acquired with a rate or off the measurement";
+            end
+          end
+          TRACK_NEAR: begin
+            if (recovered[axis][user] < 0 && word[54]) begin
+              recovered[axis][user] = since;
+              if (since >= AGE_LIMIT_SWEEPS - 1)
+                reason = "not taken back before age 255";
+            end
+            required = recovered[axis][user] >= 0 && since >= recovered[axis][user] + SETTLE_SWEEPS;
+            if (recovered[axis][user] >= 0 && !word[54])
+              reason = "gate 0 after being taken back";
+          end
+          default: ;
+        endcase
+        if (required && !on && reason == "")
+          reason = "off the new beam or gate 0";
+        if (required)
+          checked++;
+        if (!on)
+          steady[axis][user] = since + 1;
+        if (reason != "") begin
+          if (misses == 0)
+            first_miss = $sformatf("sweep %0d, sweep %0d from the move of user %0d axis %0d to %h (from %h): %s, %s",
+                                   sweep, since + 1, user, axis, 24'(angle_at[axis][user]), 24'(previous[axis][user]),
+                                   reason, show(word));
+          misses++;
+        end
+      end
+      position += 2 * users;
+    end
+    if (position != received_count)
+      fail($sformatf("reacquire: %0d words after the last sweep", received_count - position));
+
+    longest = 0;
+    for (user = 0; user < 256; user++)
+      for (axis = 0; axis < 2; axis++) begin
+        if (kind[axis][user] == TRACK_DEFAULTS)
+          continue;
+        if (steady[axis][user] + 1 > longest)
+          longest = steady[axis][user] + 1;
+        if (kind[axis][user] == TRACK_FAR && sweep - start[axis][user] < AGE_LIMIT_SWEEPS + SETTLE_SWEEPS)
+          fail($sformatf("reacquire: the case ends before user %0d axis %0d reaches age 255", user, axis));
+        if (kind[axis][user] == TRACK_NEAR && recovered[axis][user] < 0) begin
+          if (misses == 0)
+            first_miss = $sformatf("user %0d axis %0d never taken back", user, axis);
+          misses++;
+        end
+      end
+    if (far == 0 || near == 0)
+      fail($sformatf("reacquire: %0d tracks moved beyond the gate and %0d within it", far, near));
+    $display("FIGURE reacquire_sweeps %0d", longest);
+    if (misses > 0)
+      fail($sformatf("reacquire: %0d misses, first in %s", misses, first_miss));
+    $display("reacquire: %0d words checked, %0d tracks moved beyond the gate and %0d within it, %0d on %s",
+             main_words, far, near, checked, "their calibrated beam with gate 1");
+  endtask
+
   // acquisition across the codebook
 
   task automatic run_acquisition();
@@ -1591,6 +1792,7 @@ module pyxis_bt_tb;
         run_beat_count();
         run_rewrite("write_order");
         run_rewrite("queue_full");
+        run_reacquire();
       end
       "alternating": begin
         run_acquisition();
