@@ -178,7 +178,8 @@ Step   Definition
 P00_n = K0 R and P01_n = K1 R are (1 - K0) P00' and (1 - K0) P01' written without a subtraction. y^2 has 32 fraction
 bits and S has 20, so G carries the factor 2^12 of the comparison y^2 <= gamma S. An age of 255 marks a track that has
 never been acquired or has coasted for 255 sweeps. It skips the predict, starts again from rate 0 and the default
-covariance with its angle kept, and takes its next measurement without the gate. This sets the angle to within R / S of
+covariance with its angle kept, and takes its next measurement without the gate. A track whose first update of a
+sweep raises its age to 255 is therefore taken by the second update of the same sweep. This sets the angle to within R / S of
 the measurement for R below 2^15 (0.04 beam at the codebook's edge with the default R, inside the angle noise), and for
 a larger R the reciprocal's error of up to 2^-9 of the innovation adds to that. The same sweep's second measurement
 then passes the gate, and the rate and P01 stay at zero, so the rate is first estimated from the next sweep's angle. A
