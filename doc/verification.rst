@@ -120,9 +120,9 @@ of an axis takes the loop output of the first.
 Mutants
 -------
 
-Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. On release 2.1's RTL (commit 7a36d4f)
-the benches caught 29 of 30 mutants over all modules and 19 of 20 in control logic, the same draw and the same two
-survivors as on release 2.0's RTL (commit b6bd6e7). Neither changes anything that the ports can show in a zero-delay
+Run ``signoff run signoff/pyxis_bt.toml --only lock,design,bench,mutants``. On release 2.1's RTL (commit 0818af0,
+with the benches of commit 247d6ab) the benches caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic, the same draw and the same two survivors as on release 2.0's RTL (commit b6bd6e7). Neither changes anything that the ports can show in a zero-delay
 simulation, and the command's proof did not decide either within its time, so they stand as survivors.
 
 * u_combiner's valid[15] stuck at 1. It feeds only the clock gates of the combiner's last stages and angle_valid, which
@@ -140,8 +140,9 @@ pointer cannot advance past a word.
 Coverage
 --------
 
-``signoff run signoff/pyxis_bt.toml --only coverage`` on release 2.1's RTL counts 613 of 613 lines and 199 of 199
-branches, with the case queue_full in run repairs (198 of 199 without it). Two [[coverage.exclude]] entries in
+``signoff run signoff/pyxis_bt.toml --only coverage`` on release 2.1's RTL (commit 0818af0, benches of commit
+247d6ab) counts 618 of 618 lines and 200 of 200 branches. Without the case queue_full in run repairs, one branch was
+left uncovered on the RTL of commit 7a36d4f. Two [[coverage.exclude]] entries in
 signoff/pyxis_bt.toml leave out 11 of 324 points, branches of the engine loop that no input can reach, and give the
 proof. P01 starts at zero and K1 is never negative, so every stored context has 0 <= P01 <= P00. The predicted P00 and
 P01 sums are then never negative, P11' - K1 P01' never exceeds P11', and the gain products stay below the limits of K0
