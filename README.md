@@ -30,7 +30,10 @@ both levels with every own script passing, and `signoff run --release` passes at
 
 Commit 8b4f103 folded ECO beam_edge into the main line. rtl/, the model, the testbench and the cases now carry
 release 1.3's beam index (see RTL freeze below), and the ECO level has left make, CI and sign-off, so releases 1.3
-and 1.3.1 are rebuilt from their own commits.
+and 1.3.1 are rebuilt from their own commits. The ECO's make file, patches and scripts stay in eco/beam_edge, and
+scripts/eco_region_boxes.tcl and scripts/eco_region_picture.py draw its region (make beam-edge-picture). They run at
+commit 602fd9a, whose Makefile includes eco/beam_edge/beam_edge.mk and whose signoff/ holds the level's
+configuration, and nothing in today's make or CI reads them.
 
 Release 2.0 is commit e8ba55f (doc/release.rst), a power recovery at release 1.3's function, speed, pins and
 outline. Each SRAM wrapper clocks its macro through a gate of its own, the clock tree's buffers are sized for their
