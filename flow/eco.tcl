@@ -177,26 +177,34 @@ repair_timing -setup -setup_margin 0 -verbose
 set hold_margin 9
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# endpoints under the hold margin with the setup slack for a delay cell
+# every endpoint is read off the paths before any setup slack is asked for, because that query starts a new search
+# and frees the paths: run p24's session crashed on the second path after the route
+proc late_hold_pins {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  set pins {}
+  foreach pin $ends {
+    if {[get_property $pin slack_max] > 150 && [get_cells -quiet -of_objects $pin] ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # last hold misses
 # repair_timing can leave a few endpoints (RSZ-0064), so a delay cell goes in front of each pin that is still under
 # the margin and has the setup slack for it
 set inserted 0
 for {set round 0} {$round < 3} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] > 150} {
-      lappend pins $pin
-    }
-  }
+  set pins [late_hold_pins $hold_margin]
   if {[llength $pins] == 0} {
     break
   }
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_full_name $pin] -location $location \
@@ -384,13 +392,7 @@ write_routed
 # out slower once routed: release 2.0's first run ended with two scan hops of the report FIFO at 1.3 ps in this
 # session. Each endpoint still under the margin, with the setup slack for it, gets a delay cell in front, and only
 # the nets of those cells are routed again
-set late_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin slack_max] > 150 && [get_cells -quiet -of_objects $pin] ne ""} {
-    lappend late_pins $pin
-  }
-}
+set late_pins [late_hold_pins $hold_margin]
 puts "eco: [llength $late_pins] endpoints under $hold_margin ps of hold after the route"
 if {[llength $late_pins]} {
   remove_fillers
