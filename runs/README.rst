@@ -66,6 +66,8 @@ p22   e8ba55f, make signoff  final [32]_  +21       0         n/a       +8.4  0 
 t27   9d5ff55, queue of 8    floorplan    n/a [33]_ n/a       n/a       n/a   n/a      n/a   82,910    n/a      n/a
 p23   7a36d4f, make signoff  global route n/a [34]_ n/a       n/a       n/a   n/a      n/a   n/a       n/a      n/a
 p23   9b87255, make signoff  global route 0 [34]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
+p24   0818af0, make signoff  clock tree   0 [35]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
+p24   0818af0, make signoff  global route 0 [36]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -174,8 +176,15 @@ instance count were not taken, and its area is the placer's design area less the
 
 .. [34] make signoff of 7a36d4f from an empty build at 11 threads (56.9% at the floorplan) stopped at global routing
    with GRT-0116 after the slew repair's 288 buffers. Commit 9b87255 widens M2 and M3 for the router, and the run
-   went on from its clock-tree database at that commit.
+   went on from its clock-tree database at that commit. It routed without violations and reached its ECO stage, and
+   the session that ran it ended before that stage did. Its build was not kept.
+
+.. [35] After repair (+0.015 ps). Before it, -143 ps over 335 endpoints; hold -125 ps over 1,254 endpoints, repaired
+   with 425 cells.
+
+.. [36] After repair (+0.006 ps). Before it, -71 ps over 308 endpoints with global-route parasitics; hold -77 ps over
+   854 endpoints, repaired to +10 ps with 542 cells.
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1.
