@@ -17,8 +17,8 @@ Release 2.1 repairs four faults of release 2.0's function.
 
 The RTL is frozen at commit 0818af0, and release 2.0's outline, pins, bumps and constraints are kept. The locked
 limits now charge each memory at least its full-activity draw for the static drop, and the power goal is power_mw
-less the 30.128 mW that this adds. Its first full run p23 stopped at global routing, and it is not signed off
-(runs/p23_repairs.rst).
+less the 30.128 mW that this adds. Its full run p24 routed without violations, its ECO stage crashed once in the tool, which
+commit 1ed79d5 avoids, and it is not signed off (runs/p24_release.rst).
 
 Release 2.0
 -----------

@@ -55,8 +55,8 @@ while both work in one bank (specification, Engine read against ingest write), a
 starts again from rate 0 and the default covariance, so that a user who has moved beyond the gate is held again
 (specification, Kalman engine). Its RTL is frozen at commit 0818af0,
 and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
-signed off yet: its first full run p23 stopped at global routing, and commit 9b87255 gives the router more room on M2
-and M3 (runs/p23_repairs.rst). The locked limits now charge each memory at least its full-activity draw for the
+signed off yet: its full run p24 routed without violations, and its ECO stage crashed once in the tool, which commit
+1ed79d5 avoids (runs/p24_release.rst). The locked limits now charge each memory at least its full-activity draw for the
 static drop, and the power goal is restated on that basis (Targets below).
 
 ## Targets and results
