@@ -6,9 +6,9 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p21](runs/p21_layout.png)
+![Routed block, run p24](runs/p24_layout.png)
 
-Routed block of run p21 after its ECO stage (make picture on its final database): measurement buffers
+Routed block of run p24 after its ECO stage (make picture on its final database): measurement buffers
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
@@ -55,43 +55,47 @@ while both work in one bank (specification, Engine read against ingest write), a
 starts again from rate 0 and the default covariance, so that a user who has moved beyond the gate is held again
 (specification, Kalman engine). Its RTL is frozen at commit 0818af0,
 and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
-signed off yet: its full run p24 routed without violations, and its ECO stage crashed once in the tool, which commit
-1ed79d5 avoids (runs/p24_release.rst). The locked limits now charge each memory at least its full-activity draw for the
+signed off. Its full run p24 (runs/p24_release.rst) routed without violations and, after an ECO stage that crashed
+once in the tool and that commit 1ed79d5 mends, ends SIGNOFF FAIL on three checks. rtl finds 505 of 14,164
+registers whose next state it cannot match to the RTL, 483 of them in u_ingest, whose packet mode register
+synthesis encodes anew (the netlist has mode[3] and mode[4], the RTL's mode[0] has no partner), while equiv and the
+bench on the netlists pass. clocks finds the core_clk port register skew at SS 69.1 ps against 62.5 ps, at two
+scan chain ends in the report FIFO. rebuilt failed on release 2.0's timing models, and views/ now holds p24's. Setup,
+hold (+8.11 ps at FF), the power goal (34.1 mW on the workload) and the static drop (0.87%) pass. The locked limits now charge each memory at least its full-activity draw for the
 static drop, and the power goal is restated on that basis (Targets below).
 
 ## Targets and results
 
-Release 1.3.1's column comes from `make signoff` of commit 602fd9a from an empty build (run p19,
-runs/p19_release.rst), on the database that ECO beam_edge made from release 1.2's, and run p20 at commit df9fa9c
-gave every sign-off figure again. Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO
-stage run again on p21's routed database (runs/p21_power.rst). Power figures rest on the fakeram views and the
-limits' added macro power, so they are estimates.
+Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO stage
+run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p24 (runs/p24_release.rst), whose
+sign-off failed (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram views and
+the limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 1.3.1 (p19, p20) | Release 2.0 (p22; p21 where named) |
+| Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p24) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 46.0 mW (release 2.0); sign-off's power_mw less the 30.128 mW that the limits add to the memories since release 2.1 | 63.6 mW | 33.2 mW |
-| Clock network power | at most 8.2 mW (release 2.0) | 10.2 mW | 4.4 mW |
-| Memories' power | none set | 38.1 mW | 13.6 mW |
+| Power on the workload | at most 46.0 mW; since release 2.1 sign-off's power_mw less the 30.128 mW that the limits add to the memories | 33.2 mW | 34.1 mW (power_mw 64.2 mW) |
+| Clock network power | at most 8.2 mW | 4.4 mW | 4.4 mW |
+| Memories' power | none set | 13.6 mW | 13.6 mW on the workload, charged 43.7 mW for the drop |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
-| core_clk | 800 MHz at SS | met, +15.2 ps (func, SS, extracted); TT +361.8 ps, FF +443.4 ps | met, +21.2 ps; TT +340.2 ps, FF +473.4 ps |
+| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +340.2 ps, FF +473.4 ps | met, +27.8 ps; TT +381.2 ps, FF +482.1 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
-| Scan shift | 100 MHz | met, +4,436.5 ps (shift, SS) | met, +4,491.6 ps |
-| Hold | met in every mode and corner; at least +6 ps at FF (release 2.0) | +20.8 ps SS, +11.9 ps TT, +3.8 ps FF, the same in both modes | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) |
-| Hold cells | none set | 3,051 | 1,441 (p21: 1,420) |
-| Macro lead over input registers at FF | at least release 1.3.1's (release 2.0) | 15.6 ps least, 31.9 ps mean | **-5.1 ps** least, 24.6 ps mean: missed after three attempts |
-| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too (release 2.0) | 41.7 ps at TT | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin); 69 tree cell inputs over 60 ps at SS (1.3.1: 297) |
-| Data slew and ports | 320 ps; a buffer on every port | 281.6 ps at SS; every port buffered | 273 ps at SS; every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 26.1 ps at worst | 34.9 ps, 26.9 ps |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,921 (signoff size) | 79,872 |
-| Placed instances | about 50,000 planned | 84,059 placed cells | 82,197 |
-| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.2's byte for byte | the same; abstract equal to release 1.3.1's byte for byte |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 62.3% in the final database | 56.0%, 60.4% |
-| SLVT share | at most 25% of instances | 1.10% (923 of 84,059 instances) | 0.79% (649 of 82,197) |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops, 13,506 in all; chain flush passes | the same; chain flush passes |
-| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.78%, VSS 0.80% at 63.6 mW, every macro clocked in every cycle | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) |
-| DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | 0 router violations, 0 DRC beyond the stock markers |
-| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass, with the run beam_edge; lines and branches 100% | pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, none open; `--release` SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS (p21: FAIL on rebuilt and hold) |
+| Scan shift | 100 MHz | met, +4,491.6 ps (shift, SS) | met, +4,511.2 ps |
+| Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +22.1 ps SS, +14.0 ps TT, +8.11 ps FF, the same in both modes |
+| Hold cells | none set | 1,441 (p21: 1,420) | 1,036 inserted by the repairs (not counted on the final database) |
+| Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | not measured |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 41.8 ps at TT, 46.9 ps at SS |
+| Data slew and ports | 320 ps; a buffer on every port | 273 ps at SS; every port buffered | met (sign-off's electrical check); every port buffered |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | **69.1 ps** at SS (core_clk, 2 of 84 registers over), 19.2 ps |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,423 |
+| Placed instances | about 50,000 planned | 82,197 placed cells | 89,202 |
+| Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.3.1's byte for byte | the same; abstract equal to release 2.0's byte for byte |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 62.4% |
+| SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.73% (2,432 of 89,202) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops; chain flush passes | eight of 1,747 flops; chain flush passes |
+| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.12 mV), VSS 0.80% (5.57 mV) at 64.2 mW, each memory at its full-activity draw |
+| DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim and equiv pass; lines and branches 100%; **rtl fails** (505 of 14,164 registers) |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rtl, clocks (port skew) and rebuilt (the models then committed were release 2.0's); 25 pass; `--release` not run |
 
 ## Build and test
 
@@ -173,6 +177,17 @@ The outline at freeze is the floorplan of run p11: die 245.579 x 165.24 um (40,5
 and CORE_AREA, and the floorplan check holds the settings and the database to it.
 
 ## Open
+
+* Release 2.1 (run p24) fails sign-off's rtl check: 505 of 14,164 registers' next states differ from the RTL or
+  have no partner (build/signoff/pyxis_bt/rtl/points.txt of the run). 483 of them are in u_ingest, where the
+  netlist's packet mode register is encoded anew by synthesis, and 22 in the combiner's ratio stage, behind
+  reciprocal_c14[15], which has no partner in the netlist. The recoding is read off the register names and was not proved to be the cause. Synthesis that keeps
+  the mode register's encoding needs a new run from synthesis, which was not started.
+* Release 2.1 misses the core_clk port register skew at SS: 69.1 ps against 62.5 ps, with
+  u_report.g_entry[52].word[61] at 427.4 ps against a mean of 358.3 ps. Two of the 84 port registers are over,
+  both scan chain ends in the report FIFO, whose clocks come through the FIFO entries' gates. TT (51.6 ps) and FF
+  (44.3 ps) are met. No mend was tried.
+* `signoff run --release` was not run on release 2.1, since its sign-off failed.
 
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
   budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
