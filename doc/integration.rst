@@ -240,6 +240,17 @@ VDD    5.5        0.78         1.5        measurement buffer 7 macro (234.9, 142
 VSS    5.6        0.80         1.6        clock buffer beside buffer 3's clock pin (103.4, 163.1)
 ====== ========== ============ ========== ==========================================================
 
+Run p24 of release 2.1, which did not pass sign-off (README), took it on the required basis at 64.2 mW (mode func,
+TT), 43.7 mW of it in the memories, whose draw on the workload is 13.6 mW, for a block power on the workload of
+34.1 mW. Both rails are well inside the 3% budget:
+
+====== ========== ============ ==========================================================
+Rail   Worst (mV) Worst (%)    Worst place (um)
+====== ========== ============ ==========================================================
+VDD    6.12       0.87         measurement buffer 7 macro (234.89, 142.22)
+VSS    5.57       0.80         measurement buffer 0 macro (10.52, 141.84)
+====== ========== ============ ==========================================================
+
 Hand-off check
 ~~~~~~~~~~~~~~
 
@@ -353,7 +364,7 @@ The block draws 33.2 mW on the workload at TT, where release 1.3.1 drew 63.6 mW,
 returned on VSS: 13.6 mW in the macros (38.1), 4.4 mW in the clock network (10.2), 8.4 mW combinational, 6.8 mW
 sequential. Its static drop, 5.05 mV (0.72%) on VDD and 5.94 mV (0.85%) on VSS, was taken at those 33.2 mW, with
 each memory at its draw on the workload and not at the full-activity draw that the drop budget assumes. Release 2.1
-takes the drop on that basis again (see Static drop).
+takes the drop on the required basis (see Static drop).
 
 The trees are new, so every arc moves. scripts/compare_liberty.py (make views-arcs) compared p21b's timing models
 with release 1.3.1's table by table: 765 of 776 tables differ in each func model and 761 of 772 in each shift model,
