@@ -68,6 +68,7 @@ p23   7a36d4f, make signoff  global route n/a [34]_ n/a       n/a       n/a   n/
 p23   9b87255, make signoff  global route 0 [34]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 p24   0818af0, make signoff  clock tree   0 [35]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 p24   0818af0, make signoff  global route 0 [36]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
+p24   1ed79d5, make signoff  final [37]_  +28       0         n/a       +8.1  0        0     82,423    89,202   12,843
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -184,6 +185,9 @@ instance count were not taken, and its area is the placer's design area less the
 
 .. [36] After repair (+0.006 ps). Before it, -71 ps over 308 endpoints with global-route parasitics; hold -77 ps over
    854 endpoints, repaired to +10 ps with 542 cells.
+
+.. [37] Sign-off's own figures on the ECO stage's database after the second start at commit 1ed79d5. Hold is the
+   worst of every mode and corner (FF). SIGNOFF FAIL on rtl, clocks (port skew 69.1 ps at SS) and rebuilt.
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 

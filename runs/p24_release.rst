@@ -51,4 +51,60 @@ they did was not looked into.
 The run was started again in the same checkout at commit 1ed79d5, and the flow went on from the routed database,
 since nothing up to it changed.
 
-The ECO stage and sign-off of the second start were still running when this record was written.
+Second start
+------------
+
+The ECO stage ran as before up to its route and then put a delay cell in front of each of the 25 endpoints, routed
+their nets again without violations and read +22.43 ps of setup and +8.33 ps of hold in its session. Sign-off then
+ran on the final database (about 20 minutes) and failed::
+
+    FAIL  rebuilt      1 of 7 items passed, 0 s
+    FAIL  clocks       15 of 16 items passed, 601 s
+            fail port_skew/func/SS/core_clk: 0.069092 ns (at most 0.0625), u_report.g_entry[52].word[61]$_DFF_P_/CLK at 0.4274, mean 0.3583; 2 of 84 port registers over
+    PASS  ir           2 of 2 items passed, 776 s
+    FAIL  rtl          5 of 6 items passed, 1153 s
+            fail registers: 505 of 14164 registers' next states differ from the RTL: u_ingest.beat_count[0], u_ingest.beat_count[1], u_ingest.beat_count[2], u_ingest.buffer_write_bank, u_ingest.buffer_write_data[0] and 500 more
+            note: 2 registers of the RTL have no partner: u_ingest.mode[0], u_combiner.reciprocal_c14[15]
+            note: 3 registers of the final netlist have no partner: scan_lockup, u_ingest.mode[3], u_ingest.mode[4]
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL pyxis_bt (not signed off): 25 passed; failed: rtl, clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+rebuilt held the committed timing models, release 2.0's, to this build. The abstract came out byte for byte as
+committed, and the six models of this run are now in views/. --record wrote runs/signoff.csv from this run.
+
+rtl lists 306 registers whose next state differs and 199 without a partner: 483 of them in u_ingest and 22 in the
+combiner's ratio stage. The netlist has u_ingest.mode[3] and mode[4] where the RTL's mode[0] has no partner, so
+synthesis has encoded the packet mode register anew, and every register whose next state reads the mode fails to
+match. That reading rests on the names, and was not proved. equiv (final netlist against the synthesised one) and
+gatesim (the bench on the netlists, 24 of 24) pass. The RTL of release 2.0 passed rtl in p22, so the change lies in
+release 2.1's RTL, where the beat count is read in sweep packets only.
+
+The port skew at SS is set by two scan chain ends in the report FIFO, which are port registers of scan_out in mode
+func, and whose clocks come through their FIFO entry's gate and four tree levels (427.4 ps against a mean of
+358.3 ps). TT and FF are met (51.6 and 44.3 ps), and so is the shift mode's looser limit. No mend was tried.
+
+Figures on the final database (sign-off, mode func unless named):
+
+============================ ================ ================ ================
+Figure                       SS               TT               FF
+============================ ================ ================ ================
+setup, func                  +27.8 ps         +381.2 ps        +482.1 ps
+setup, shift                 +4,511.2 ps      +4,626.7 ps      +4,694.5 ps
+hold, func and shift         +22.1 ps         +14.0 ps         +8.11 ps
+port skew, core_clk          69.1 ps          51.6 ps          44.3 ps
+port skew, sched_clk         19.2 ps          16.3 ps          14.8 ps
+============================ ================ ================ ================
+
+Power on the workload at TT: power_mw 64.19 mW, of which macros 43.71 mW, combinational 9.28 mW, sequential
+6.81 mW, clock network 4.40 mW (leakage 1.90 mW within these). workload_power_mw is 34.07 mW against the goal of
+46.0 mW, with the memories at 13.58 mW on the workload. The static drop at those 64.19 mW is 6.12 mV (0.87%) on VDD
+at measurement buffer 7 and 5.57 mV (0.80%) on VSS at measurement buffer 0.
+
+Synthesis gave 82,423 cells, and the final database has 89,202 placed cells at 62.4% utilisation, 2,432 of them
+SLVT (2.73%), 0 router violations and 0 DRC markers beyond the stock ones. The own scripts that had reported when
+this record was written passed, each with its self-test: four-state, removal-only platform, GDS layers, SLVT share,
+scan flush of the eight chains of 1,747 flops, clock power (4.404 mW), macro clock gates and the clock-pin slew at
+SS (46.9 ps against 60). The views, the drop report and the hand-off check were still running.
+
+Not run: ``signoff run --release``, since sign-off failed; make macro-clock-offset and make hold-cells on this
+database.
