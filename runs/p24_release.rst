@@ -76,8 +76,8 @@ rtl lists 306 registers whose next state differs and 199 without a partner: 483 
 combiner's ratio stage. The netlist has u_ingest.mode[3] and mode[4] where the RTL's mode[0] has no partner, so
 synthesis has encoded the packet mode register anew, and every register whose next state reads the mode fails to
 match. That reading rests on the names, and was not proved. equiv (final netlist against the synthesised one) and
-gatesim (the bench on the netlists, 24 of 24) pass. The RTL of release 2.0 passed rtl in p22, so the change lies in
-release 2.1's RTL, where the beat count is read in sweep packets only.
+gatesim (the bench on the netlists, 24 of 24) pass. The RTL of release 2.0 passed rtl in p22. Which change of release 2.1's RTL, or
+of this machine's tools, sets the recoding off was not looked into.
 
 The port skew at SS is set by two scan chain ends in the report FIFO, which are port registers of scan_out in mode
 func, and whose clocks come through their FIFO entry's gate and four tree levels (427.4 ps against a mean of
