@@ -101,10 +101,19 @@ Power on the workload at TT: power_mw 64.19 mW, of which macros 43.71 mW, combin
 at measurement buffer 7 and 5.57 mV (0.80%) on VSS at measurement buffer 0.
 
 Synthesis gave 82,423 cells, and the final database has 89,202 placed cells at 62.4% utilisation, 2,432 of them
-SLVT (2.73%), 0 router violations and 0 DRC markers beyond the stock ones. The own scripts that had reported when
-this record was written passed, each with its self-test: four-state, removal-only platform, GDS layers, SLVT share,
-scan flush of the eight chains of 1,747 flops, clock power (4.404 mW), macro clock gates and the clock-pin slew at
-SS (46.9 ps against 60). The views, the drop report and the hand-off check were still running.
+SLVT (2.73%), 0 router violations and 0 DRC markers beyond the stock ones. Every own script passed, each with its
+self-test failing its bad input: four-state, removal-only platform, GDS layers, SLVT share, scan flush of the eight
+chains of 1,747 flops, clock power (4.404 mW), macro clock gates, clock-pin slew at SS (46.9 ps against 60),
+floorplan and the hand-off check (worst arc 1.17 ps). The drop report of make views reads::
+
+    power 64.19 mW, 43.71 mW of it in the memories
+    on the workload (sign-off's workload_power_mw, power_mw less 30.128 mW): block 34.07 mW, memories 13.58 mW
+    rail    worst mV   worst %   mean mV  status  worst place
+    VDD          6.1      0.87       1.4  pass    u_meas_buffers.g_buffer[7].u_buffer.u_macro (234.89, 142.224)
+    VSS          5.6      0.80       1.5  pass    u_meas_buffers.g_buffer[0].u_buffer.u_macro (10.52, 141.84)
+
+The first start ran from 14:42 to the crash 3 h 21 min later, the second for 2 h 10 min from the routed database,
+with sign-off and the own scripts in its last 40 minutes.
 
 Not run: ``signoff run --release``, since sign-off failed; make macro-clock-offset and make hold-cells on this
 database.
