@@ -112,7 +112,7 @@ floorplan and the hand-off check (worst arc 1.17 ps). The drop report of make vi
     VDD          6.1      0.87       1.4  pass    u_meas_buffers.g_buffer[7].u_buffer.u_macro (234.89, 142.224)
     VSS          5.6      0.80       1.5  pass    u_meas_buffers.g_buffer[0].u_buffer.u_macro (10.52, 141.84)
 
-The first start ran from 14:42 to the crash 3 h 21 min later, the second for 2 h 10 min from the routed database,
+The first start ran 3 h 21 min up to the crash, the second for 2 h 10 min from the routed database,
 with sign-off and the own scripts in its last 40 minutes.
 
 Not run: ``signoff run --release``, since sign-off failed; make macro-clock-offset and make hold-cells on this

@@ -61,7 +61,8 @@ registers whose next state it cannot match to the RTL, 483 of them in u_ingest, 
 synthesis encodes anew (the netlist has mode[3] and mode[4], the RTL's mode[0] has no partner), while equiv and the
 bench on the netlists pass. clocks finds the core_clk port register skew at SS 69.1 ps against 62.5 ps, at two
 scan chain ends in the report FIFO. rebuilt failed on release 2.0's timing models, and views/ now holds p24's. Setup,
-hold (+8.11 ps at FF), the power goal (34.1 mW on the workload) and the static drop (0.87%) pass. The locked limits now charge each memory at least its full-activity draw for the
+hold (+8.11 ps at FF), the power goal (34.1 mW on the workload) and the static drop (0.87%) pass, and so does every
+script of the project's own. The locked limits now charge each memory at least its full-activity draw for the
 static drop, and the power goal is restated on that basis (Targets below).
 
 ## Targets and results
