@@ -76,8 +76,10 @@ rtl lists 306 registers whose next state differs and 199 without a partner: 483 
 combiner's ratio stage. The netlist has u_ingest.mode[3] and mode[4] where the RTL's mode[0] has no partner, so
 synthesis has encoded the packet mode register anew, and every register whose next state reads the mode fails to
 match. That reading rests on the names, and was not proved. equiv (final netlist against the synthesised one) and
-gatesim (the bench on the netlists, 24 of 24) pass. The RTL of release 2.0 passed rtl in p22. Which change of release 2.1's RTL, or
-of this machine's tools, sets the recoding off was not looked into.
+gatesim (the bench on the netlists, 24 of 24) pass. A synthesis of u_ingest alone (Yosys ``synth -noabc``, outside the flow) found the mode
+register as an FSM and recoded it one-hot at both commit e8ba55f (release 2.0) and 0818af0, and with ``-nofsm`` it
+kept mode[2:0]. Release 2.0 passed rtl in p22 with the same recoding, so the recoding alone does not explain the miss,
+and which change of release 2.1 makes the check fail was not found.
 
 The port skew at SS is set by two scan chain ends in the report FIFO, which are port registers of scan_out in mode
 func, and whose clocks come through their FIFO entry's gate and four tree levels (427.4 ps against a mean of

@@ -182,8 +182,9 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 * Release 2.1 (run p24) fails sign-off's rtl check: 505 of 14,164 registers' next states differ from the RTL or
   have no partner (build/signoff/pyxis_bt/rtl/points.txt of the run). 483 of them are in u_ingest, where the
   netlist's packet mode register is encoded anew by synthesis, and 22 in the combiner's ratio stage, behind
-  reciprocal_c14[15], which has no partner in the netlist. The recoding is read off the register names and was not proved to be the cause. Synthesis that keeps
-  the mode register's encoding needs a new run from synthesis, which was not started.
+  reciprocal_c14[15], which has no partner in the netlist. Release 2.0's RTL was recoded the same way in a synthesis of u_ingest alone and passed rtl, so the
+  recoding alone does not explain the miss (runs/p24_release.rst). Any mend in synthesis needs a new run from
+  synthesis, which was not started.
 * Release 2.1 misses the core_clk port register skew at SS: 69.1 ps against 62.5 ps, with
   u_report.g_entry[52].word[61] at 427.4 ps against a mean of 358.3 ps. Two of the 84 port registers are over,
   both scan chain ends in the report FIFO, whose clocks come through the FIFO entries' gates. TT (51.6 ps) and FF
