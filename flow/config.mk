@@ -35,7 +35,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 # booth maps each product to a radix-4 Booth array with a compressor tree, where the default array of
 # ripple rows missed 800 MHz by 93 ps in the products' first stages at global placement
-export SYNTH_ARGS = -noabc -booth
+# nofsm keeps every state register in the RTL's encoding. Recoded one-hot, u_ingest's packet mode register had no
+# partner in the RTL, and sign-off's rtl check of run p24 failed on 483 registers of u_ingest that read it
+export SYNTH_ARGS = -noabc -booth -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
