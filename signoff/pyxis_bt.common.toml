@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; scan_out is tied low in the RTL"
 
+# every entry of the reciprocal table lies between 2^15 and 2^16, so the register's bit 15 always loads a 1 and
+# synthesis ties it off
+[[retimed]]
+registers = ["u_combiner.reciprocal_c14"]
+reason = "bit 15 of the reciprocal register loads a 1 from every table entry and is replaced by a constant in synthesis; from a random start it differs only until stage 14 first loads"
+
 [[coverage.exclude]]
 module = "pyx_engine_loop"
 text = ["if (predict_p00[26])", "predicted.p01 = predict_p01[25] ?", "else if (update_p11[25:24]"]
