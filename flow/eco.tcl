@@ -166,6 +166,89 @@ foreach port [get_ports -filter "direction==output"] {
 }
 puts "eco: $moved_buffers output buffers moved beside their pins"
 
+# port registers of core_clk
+# sign-off holds each port register's clock arrival within 62.5 ps of the mean of its clock's port registers at SS.
+# The chains start and end wherever their order puts them, and run p24 started and ended four of them on report FIFO
+# words, whose clocks pass the entry's gate and three buffer levels below it (69.1 ps over the mean in sign-off,
+# 101 ps in this session's reading). Each core_clk register joined to a port through buffers alone that arrives more
+# than 40 ps after the mean moves its clock pin up its buffer chain, one level at a time, never past a clock gate
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {core_clk sched_clk scan_en} || $net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+        } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# late arrival of a pin, in ps
+proc arrival {inst pin_name} {
+  return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/$pin_name"] arrival_max_rise]
+}
+
+set port_registers [port_registers $block]
+set arrivals [dict create]
+dict for {name inst} $port_registers {
+  set clocks [lmap clock [get_property [get_pins "[string map {\\ {}} $name]/CLK"] clocks] {get_property $clock name}]
+  if {$clocks eq "core_clk"} {
+    dict set arrivals $name [arrival $inst CLK]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set late_limit [expr {$mean_arrival + 40}]
+set moved_clock_nets [dict create]
+set moved_registers 0
+dict for {name arrival} $arrivals {
+  set inst [dict get $port_registers $name]
+  set clock_pin [$inst findITerm CLK]
+  set levels 0
+  while {$arrival > $late_limit} {
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    dict set moved_clock_nets [$net getName] $net
+    dict set moved_clock_nets [$parent getName] $parent
+    set arrival [arrival $driver A]
+    incr levels
+  }
+  if {$levels} {
+    incr moved_registers
+    puts [format "eco: %s clock pin moved up %d levels, arrival %.1f ps, port register mean %.1f ps" $name $levels \
+      [arrival $inst CLK] $mean_arrival]
+  }
+}
+puts [format "eco: %d core_clk port registers, mean arrival %.1f ps, %d clock pins moved up" [dict size $arrivals] \
+  $mean_arrival $moved_registers]
+
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
 # sign-off's derated slews read a little higher than the flow's
@@ -245,6 +328,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+dict for {name net} $moved_clock_nets {
+  dict set changed $name $net
 }
 dict for {name net} $changed {
   set wire [$net getWire]
