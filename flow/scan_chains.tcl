@@ -114,7 +114,7 @@ set total [expr {[llength $core_flops] + [llength $sched_flops]}]
 set base [expr {$total / $chain_count}]
 set longer [expr {$total % $chain_count}]
 set last_core [expr {$base - [llength $sched_flops]}]
-if {$longer == $chain_count - 1 || $last_core < 1} {
+if {$last_core < 1} {
   utl::error FLW 21 "scan: $total flops cannot end with [llength $sched_flops] sched_clk flops in the last chain"
 }
 
