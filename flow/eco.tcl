@@ -170,31 +170,47 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # sign-off holds each port register's clock arrival within 62.5 ps of the mean of its clock's port registers at SS.
 # The chains start and end wherever their order puts them, and run p24 started and ended four of them on report FIFO
 # words, whose clocks pass the entry's gate and three buffer levels below it (69.1 ps over the mean in sign-off,
-# 101 ps in this session's reading). Each core_clk register joined to a port through buffers alone that arrives more
-# than 40 ps after the mean moves its clock pin up its buffer chain, one level at a time, never past a clock gate
+# 101 ps in this session's reading). Each core_clk register that arrives more than 40 ps after the mean moves its
+# clock pin up its buffer chain, one level at a time, never past a clock gate. The early reset's register, which
+# drives meas_tready through logic, came 67.2 ps before the mean once those had moved (sign-off on p24's database
+# after this step), so a register more than 40 ps early gets a clock buffer in front of its pin, at most two
 proc port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getName] in {core_clk sched_clk scan_en} || $net eq "NULL"} {
+    if {[$bterm getName] in {core_clk sched_clk scan_en} || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
       continue
     }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list $net]
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+          lappend nets [[$inst findITerm Y] getNet]
         } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
           dict set registers [$inst getName] $inst
         }
       }
+    }
+  }
+
+  # an output's registers are the startpoints of its paths, read off the paths before any other query
+  set names {}
+  foreach port [get_ports -filter "direction==output"] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+        -unique_paths_to_endpoint] {
+      lappend names [get_full_name [get_property $path startpoint]]
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] $inst
     }
   }
   return $registers
@@ -215,8 +231,10 @@ dict for {name inst} $port_registers {
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set late_limit [expr {$mean_arrival + 40}]
+set early_limit [expr {$mean_arrival - 40}]
 set moved_clock_nets [dict create]
 set moved_registers 0
+set port_clock_buffers 0
 dict for {name arrival} $arrivals {
   set inst [dict get $port_registers $name]
   set clock_pin [$inst findITerm CLK]
@@ -245,9 +263,24 @@ dict for {name arrival} $arrivals {
     puts [format "eco: %s clock pin moved up %d levels, arrival %.1f ps, port register mean %.1f ps" $name $levels \
       [arrival $inst CLK] $mean_arrival]
   }
+
+  set buffers 0
+  while {$arrival < $early_limit && $buffers < 2} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[string map {\\ {}} $name]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
+    incr port_clock_buffers
+    incr buffers
+    set arrival [arrival $inst CLK]
+  }
+  if {$buffers} {
+    puts [format "eco: %s given %d clock buffers, arrival %.1f ps, port register mean %.1f ps" $name $buffers \
+      $arrival $mean_arrival]
+  }
 }
-puts [format "eco: %d core_clk port registers, mean arrival %.1f ps, %d clock pins moved up" [dict size $arrivals] \
-  $mean_arrival $moved_registers]
+puts [format "eco: %d core_clk port registers, mean arrival %.1f ps, %d clock pins moved up, %d clock buffers" \
+  [dict size $arrivals] $mean_arrival $moved_registers $port_clock_buffers]
 
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
