@@ -173,7 +173,9 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # 101 ps in this session's reading). Each core_clk register that arrives more than 40 ps after the mean moves its
 # clock pin up its buffer chain, one level at a time, never past a clock gate. The early reset's register, which
 # drives meas_tready through logic, came 67.2 ps before the mean once those had moved (sign-off on p24's database
-# after this step), so a register more than 40 ps early gets a clock buffer in front of its pin, at most two
+# after this step), so a register more than 40 ps early gets a clock buffer in front of its pin, at most two.
+# Two levels up, a pin hangs on the root of its entry's tree, which spans the entry, and both such pins of run p25
+# read 120.7 ps of slew at TT, so a pin moved by more than one level is driven by a buffer placed beside it
 proc port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -257,6 +259,13 @@ dict for {name arrival} $arrivals {
     dict set moved_clock_nets [$parent getName] $parent
     set arrival [arrival $driver A]
     incr levels
+  }
+  if {$levels > 1} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list "[string map {\\ {}} $name]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
+    incr port_clock_buffers
   }
   if {$levels} {
     incr moved_registers
