@@ -69,6 +69,10 @@ p23   9b87255, make signoff  global route 0 [34]_   0         n/a       +10   0 
 p24   0818af0, make signoff  clock tree   0 [35]_   0         n/a       +10   n/a      n/a   n/a       n/a      n/a
 p24   0818af0, make signoff  global route 0 [36]_   0         n/a       +10   0        n/a   n/a       n/a      n/a
 p24   1ed79d5, make signoff  final [37]_  +28       0         n/a       +8.1  0        0     82,423    89,202   12,843
+e24   eeff23e ECO on p24     final [38]_  +22       0         n/a       n/a   0        n/a   n/a       n/a      n/a
+p25   07a3c5d, make signoff  clock tree   0 [39]_   0         n/a       +10   n/a      n/a   82,189    n/a      n/a
+p25   07a3c5d, make signoff  global route 0 [40]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
+p25   6a4f448, ECO stage     final [41]_  +16       0         n/a       +8.5  0        0     82,189    86,570   12,607
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -189,6 +193,19 @@ instance count were not taken, and its area is the placer's design area less the
 .. [37] Sign-off's own figures on the ECO stage's database after the second start at commit 1ed79d5. Hold is the
    worst of every mode and corner (FF). SIGNOFF FAIL on rtl, clocks (port skew 69.1 ps at SS) and rebuilt.
 
+.. [38] The ECO stage of commit eeff23e run again on p24's routed database as FLOW_VARIANT eco2, its setup in its
+   own session. Sign-off's clocks check alone on its result: port skew at SS failed on the early reset's register
+   (67.2 ps before the mean), the late ones having moved.
+
+.. [39] After repair (+0.096 ps). Before it, -95.4 ps over 271 endpoints; hold -121.3 ps over 1,245 endpoints,
+   repaired with 809 cells.
+
+.. [40] After repair (+0.078 ps). Before it, -66.6 ps over 298 endpoints with global-route parasitics; hold -30.2 ps
+   over 308 endpoints, repaired to +10 ps with 232 cells.
+
+.. [41] Sign-off's own figures on the ECO stage's database at commit 6a4f448. SIGNOFF FAIL on clocks (clock-pin
+   slew 120.7 ps at TT at the two pins moved by two levels) and rebuilt; rtl and port skew pass.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1, p25_release.rst e24 and p25.
