@@ -179,16 +179,14 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* Release 2.1 (run p24) fails sign-off's rtl check: 505 of 14,164 registers' next states differ from the RTL or
-  have no partner (build/signoff/pyxis_bt/rtl/points.txt of the run). 483 of them are in u_ingest, where the
-  netlist's packet mode register is encoded anew by synthesis, and 22 in the combiner's ratio stage, behind
-  reciprocal_c14[15], which has no partner in the netlist. Release 2.0's RTL was recoded the same way in a synthesis of u_ingest alone and passed rtl, so the
-  recoding alone does not explain the miss (runs/p24_release.rst). Any mend in synthesis needs a new run from
-  synthesis, which was not started.
-* Release 2.1 misses the core_clk port register skew at SS: 69.1 ps against 62.5 ps, with
-  u_report.g_entry[52].word[61] at 427.4 ps against a mean of 358.3 ps. Two of the 84 port registers are over,
-  both scan chain ends in the report FIFO, whose clocks come through the FIFO entries' gates. TT (51.6 ps) and FF
-  (44.3 ps) are met. No mend was tried.
+* Release 2.1 (run p24) failed sign-off's rtl check, because synthesis encoded u_ingest's packet mode register
+  one-hot and tied off bit 15 of u_combiner.reciprocal_c14, and the core_clk port register skew at SS (69.1 ps
+  against 62.5 ps), at scan chain ends in the report FIFO. Synthesis now keeps the RTL's state encodings
+  (-nofsm), sign-off lists the reciprocal register as retimed, and the ECO stage brings late and early core_clk port
+  registers toward their mean (runs/p25_release.rst). Run p25 then passed rtl and port skew, and failed the
+  clock-pin slew at TT at the two pins that the ECO stage had moved by two levels (120.7 ps against 60 ps). The
+  stage now drives such pins through a buffer beside them, and its run on p25's routed database had not ended when
+  this was written.
 * `signoff run --release` was not run on release 2.1, since its sign-off failed.
 
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
