@@ -73,6 +73,7 @@ e24   eeff23e ECO on p24     final [38]_  +22       0         n/a       n/a   0 
 p25   07a3c5d, make signoff  clock tree   0 [39]_   0         n/a       +10   n/a      n/a   82,189    n/a      n/a
 p25   07a3c5d, make signoff  global route 0 [40]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
 p25   6a4f448, ECO stage     final [41]_  +16       0         n/a       +8.5  0        0     82,189    86,570   12,607
+p25   9e2ace8, make signoff  final [42]_  +16       0         n/a       +8.5  0        0     82,189    86,597   12,610
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -205,6 +206,9 @@ instance count were not taken, and its area is the placer's design area less the
 
 .. [41] Sign-off's own figures on the ECO stage's database at commit 6a4f448. SIGNOFF FAIL on clocks (clock-pin
    slew 120.7 ps at TT at the two pins moved by two levels) and rebuilt; rtl and port skew pass.
+
+.. [42] Sign-off's own figures on the ECO stage's database at commit 9e2ace8, the build that make signoff rebuilds at
+   that commit. SIGNOFF FAIL on clocks (port skew 82.3 ps at SS at the two buffered pins) and rebuilt.
 
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 

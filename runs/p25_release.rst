@@ -95,3 +95,46 @@ two levels, which hang on the root net of their entry's tree and its long wires.
 more than one level through a BUFx4f placed beside it (369.7 and 378.2 ps in the session against a mean of
 346.1 ps), and the ECO stage and sign-off ran again. Setup at that point was +16.2 ps at SS, hold +8.48 ps at FF,
 power_mw 63.80 mW and the drop 0.87%.
+
+Final database
+--------------
+
+The ECO stage at 9e2ace8 moved the same eight pins and put a BUFx4f beside each of the two moved by two levels. It
+repaired hold with 62 buffers, routed 218 changed nets and 141 nets with a wire end on a tile edge without
+violations, read -51.0 ps of hold after its extraction with 39 endpoints under its margin, put a delay cell in front
+of each, and ended at +12.91 ps of setup and +8.92 ps of hold in its session. Sign-off on the final database::
+
+    FAIL  rebuilt      1 of 7 items passed, 0 s
+    FAIL  clocks       15 of 16 items passed, 647 s
+            fail port_skew/func/SS/core_clk: 0.082253 ns (at most 0.0625), u_report.g_entry[34].word[45]$_DFF_P_/CLK at 0.4298, mean 0.3475; 2 of 84 port registers over
+    PASS  rtl          7 of 7 items passed, 924 s
+    SIGNOFF FAIL pyxis_bt (not signed off): 26 passed; failed: clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The clock-pin slew passes (44.7 ps at TT), but the two buffered registers now arrive 82.3 ps after the mean at SS,
+later than before any move. Each buffer sits beside its register and is fed over the long wire from the root of the
+entry's tree, so its input edge is slow, and the session's estimate of 378.2 ps had no parasitics for the new wires.
+TT (50.9 ps) and FF (33.5 ps) are met. rebuilt compared p24's timing models, and views/ now holds this database's six
+models (the abstract is unchanged byte for byte). runs/signoff.csv is this run's --record. The mend is still open
+(README, Open): a buffer at the driver of the root net rather than at the register, or chain ends that the stitch
+keeps off the report FIFO's entry trees, are the two candidates, and neither was tried.
+
+Figures on the final database (sign-off, mode func unless named):
+
+============================ ================ ================ ================
+Figure                       SS               TT               FF
+============================ ================ ================ ================
+setup, func                  +16.2 ps         +357.3 ps        +465.4 ps
+setup, shift                 +4,546.7 ps      +4,646.0 ps      +4,706.3 ps
+hold, func and shift         +11.9 ps         +13.0 ps         +8.48 ps
+port skew, core_clk          82.3 ps          50.9 ps          33.5 ps
+port skew, sched_clk         56.3 ps          44.0 ps          37.4 ps
+============================ ================ ================ ================
+
+Power on the workload at TT: power_mw 63.81 mW, of which macros 43.70 mW, combinational 8.95 mW, sequential
+6.81 mW, clock network 4.34 mW (leakage 1.90 mW within these). workload_power_mw is 33.68 mW against the goal of
+46.0 mW. The static drop at those 63.81 mW is 6.11 mV (0.87%) on VDD at measurement buffer 7 and 5.54 mV (0.79%) on VSS at
+measurement buffer 0 (sign-off's ir check).
+
+Synthesis gave 82,189 cells, and the final database has 86,597 placed cells at 61.8% utilisation, 0 router
+violations and 0 DRC markers beyond the stock ones. rtl proved 13,327 of 14,165 registers and found no difference
+in 64 random runs, equiv, gatesim (24 of 24), crossings and every other check passed.
