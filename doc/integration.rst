@@ -70,19 +70,20 @@ in the block. In mode shift one tester clock drives both ports at 100 MHz, with 
 timing takes both ports to switch on the same tester edge, so any skew that the chip adds between them comes off the
 hold slack of the paths between the two clocks.
 
-The insertion delay of each tree, from the clock port to the register at the mean arrival, was measured by the
-sign-off of run p14's final database (after the ECO stage). Run p16, the release run of release 1.2, gave the same
-figures:
+The insertion delay of each tree, from the clock port to the mean arrival of its port registers, as sign-off
+measured it on run p25's final database:
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
 =========== ========= ========= =========
-core_clk    371 ps    282 ps    234 ps
-sched_clk   243 ps    184 ps    152 ps
+core_clk    347 ps    256 ps    206 ps
+sched_clk   233 ps    168 ps    133 ps
 =========== ========= ========= =========
 
-The port registers of each clock lie within 26 ps of that mean at every corner, and the clock skew over all
-registers is 131.3 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
+In release 2.1 (run p25) the core_clk port registers lie within 82.3 ps of their mean at SS, 50.9 ps at TT and
+33.5 ps at FF, and the sched_clk ones within 56.3, 44.0 and 37.4 ps. The figure at SS is over the specification's
+62.5 ps at two scan chain ends in the report FIFO (README, Open). The clock skew over all
+registers is 208.6 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
 
 Port budgets
 ------------
@@ -165,12 +166,10 @@ Liberty read with them.
 The abstract and the six timing models are also kept in views/, so that the top level can take them from a
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
-the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The abstract and the
-func models in views/ are those of run p14's ECO stage database, the database of releases 1.1 and 1.2, and the clean
-rebuilds p16 and p19 wrote them again byte for byte. The shift models in views/, and those of the ECO level in
-views/beam_edge/, were written again from run p19's databases with the clock gates' case (see Hand-off check).
-The ECO level and views/beam_edge/ left the main line at commit 8b4f103, and release 1.3.1's timing models are taken
-from its own commit, df9fa9c.
+the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The six timing
+models in views/ are those of run p25's final database (release 2.1, not signed off), and the abstract is
+unchanged byte for byte since release 1.3.1. Each earlier release's views are taken from its own commit (df9fa9c for
+release 1.3.1, e8ba55f for release 2.0).
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
 arrival at a register near the mean of the tree. The written value adds that arrival to an input delay and subtracts
