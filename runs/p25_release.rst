@@ -138,3 +138,23 @@ measurement buffer 0 (sign-off's ir check).
 Synthesis gave 82,189 cells, and the final database has 86,597 placed cells at 61.8% utilisation, 0 router
 violations and 0 DRC markers beyond the stock ones. rtl proved 13,327 of 14,165 registers and found no difference
 in 64 random runs, equiv, gatesim (24 of 24), crossings and every other check passed.
+
+make macro-clock-offset on the final database with sign-off's FF parasitics puts the macros' clock pins at least
+15.2 ps (mean 39.4 ps) ahead of their input registers, against release 2.0's -5.1 ps and the plan's 15.6 ps, and
+make hold-cells counts 1,483 hold cells (885 at register D pins, 597 at SI pins, 1 at a macro input)::
+
+    OFFSET min 15.2 mean 39.4 ps, input registers against the macro clock pin
+    HOLD cells 1483
+
+Every own script passed on the final database: four-state, SLVT share (2.59%, 2,240 of 86,597), scan flush (seven
+chains of 1,747 flops and one of 1,746), clock power (4.340 mW), macro clock gates, clock-pin slew at SS (50.1 ps
+against 60 ps), floorplan and the hand-off check (worst arc 1.27 ps), each with its self-test failing its bad input. The drop report of make views reads::
+
+    power 63.81 mW, 43.70 mW of it in the memories
+    on the workload (sign-off's workload_power_mw, power_mw less 30.128 mW): block 33.68 mW, memories 13.58 mW
+    VDD          6.1      0.87       1.4  pass    u_meas_buffers.g_buffer[7].u_buffer.u_macro (234.89, 142.224)
+    VSS          5.5      0.79       1.5  pass    u_meas_buffers.g_buffer[0].u_buffer.u_macro (10.52, 141.84)
+
+The flow ran 2 h 9 min to its final database. The ECO stage ran 42 minutes at 07a3c5d before it was stopped, 1 h
+at 6a4f448 and 57 minutes at 9e2ace8, each sign-off about 15 minutes. Not run: ``signoff run --release``, since
+sign-off failed.

@@ -6,9 +6,9 @@ Kalman filter per axis, and sends angle, rate and the predicted beam index on a 
 clock. It is one flat block with 14 SRAM macros on ASAP7 with the stack cut to M1 to M7, aimed at 800 MHz in the SS
 corner (0.63 V, 100 C).
 
-![Routed block, run p24](runs/p24_layout.png)
+![Routed block, run p25](runs/p25_layout.png)
 
-Routed block of run p24 after its ECO stage (make picture on its final database): measurement buffers
+Routed block of run p25 after its ECO stage (make picture on its final database): measurement buffers
 along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
 clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
 
@@ -55,48 +55,50 @@ while both work in one bank (specification, Engine read against ingest write), a
 starts again from rate 0 and the default covariance, so that a user who has moved beyond the gate is held again
 (specification, Kalman engine). Its RTL is frozen at commit 0818af0,
 and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
-signed off. Its full run p24 (runs/p24_release.rst) routed without violations and, after an ECO stage that crashed
-once in the tool and that commit 1ed79d5 mends, ends SIGNOFF FAIL on three checks. rtl finds 505 of 14,164
-registers whose next state it cannot match to the RTL, 483 of them in u_ingest, whose packet mode register
-synthesis encodes anew (the netlist has mode[3] and mode[4], the RTL's mode[0] has no partner), while equiv and the
-bench on the netlists pass. clocks finds the core_clk port register skew at SS 69.1 ps against 62.5 ps, at two
-scan chain ends in the report FIFO. rebuilt failed on release 2.0's timing models, and views/ now holds p24's. Setup,
-hold (+8.11 ps at FF), the power goal (34.1 mW on the workload) and the static drop (0.87%) pass, and so does every
-script of the project's own. The locked limits now charge each memory at least its full-activity draw for the
-static drop, and the power goal is restated on that basis (Targets below).
+signed off. Its first full run p24 (runs/p24_release.rst) failed rtl, because synthesis encoded u_ingest's packet
+mode register one-hot and tied off bit 15 of u_combiner.reciprocal_c14, and the core_clk port register skew at SS,
+at scan chain ends in the report FIFO. Synthesis now keeps the RTL's state encodings (-nofsm), sign-off lists the
+reciprocal register as retimed, and the ECO stage moves the clock pins of late port registers up their buffer chains
+and gives early ones a clock buffer. Its second full run p25 (runs/p25_release.rst), `make signoff
+FLOW_CORES=11 SIGNOFF_ARGS=--record` from a clean checkout, its ECO stage at commit 9e2ace8, ends SIGNOFF FAIL on
+two checks. clocks finds the core_clk port register skew at SS 82.3 ps against 62.5 ps, at the two registers whose
+pins the ECO stage moved by two levels and buffered, and rebuilt failed on p24's timing models, which views/ no longer
+holds. rtl, setup, hold (+8.48 ps at FF), the power goal (33.7 mW on the workload), the static drop (0.87%) and
+every other check pass. The locked limits now charge each memory at least its full-activity draw for the static drop,
+and the power goal is restated on that basis (Targets below).
 
 ## Targets and results
 
 Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO stage
-run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p24 (runs/p24_release.rst), whose
+run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p25 (runs/p25_release.rst), whose
 sign-off failed (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram views and
 the limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p24) |
+| Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p25) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 46.0 mW; since release 2.1 sign-off's power_mw less the 30.128 mW that the limits add to the memories | 33.2 mW | 34.1 mW (power_mw 64.2 mW) |
-| Clock network power | at most 8.2 mW | 4.4 mW | 4.4 mW |
+| Power on the workload | at most 46.0 mW; since release 2.1 sign-off's power_mw less the 30.128 mW that the limits add to the memories | 33.2 mW | 33.7 mW (power_mw 63.8 mW) |
+| Clock network power | at most 8.2 mW | 4.4 mW | 4.3 mW |
 | Memories' power | none set | 13.6 mW | 13.6 mW on the workload, charged 43.7 mW for the drop |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
-| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +340.2 ps, FF +473.4 ps | met, +27.8 ps; TT +381.2 ps, FF +482.1 ps |
+| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +340.2 ps, FF +473.4 ps | met, +16.2 ps; TT +357.3 ps, FF +465.4 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
-| Scan shift | 100 MHz | met, +4,491.6 ps (shift, SS) | met, +4,511.2 ps |
-| Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +22.1 ps SS, +14.0 ps TT, +8.11 ps FF, the same in both modes |
-| Hold cells | none set | 1,441 (p21: 1,420) | 1,036 inserted by the repairs (not counted on the final database) |
-| Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | not measured |
-| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 41.8 ps at TT, 46.9 ps at SS |
+| Scan shift | 100 MHz | met, +4,491.6 ps (shift, SS) | met, +4,546.7 ps |
+| Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +11.9 ps SS, +13.0 ps TT, +8.48 ps FF, the same in both modes |
+| Hold cells | none set | 1,441 (p21: 1,420) | 1,483 on the final database (make hold-cells), 1 of them at a macro input |
+| Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | **15.2 ps** least, 39.4 ps mean (make macro-clock-offset): 0.4 ps short |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 44.7 ps at TT, 50.1 ps at SS |
 | Data slew and ports | 320 ps; a buffer on every port | 273 ps at SS; every port buffered | met (sign-off's electrical check); every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | **69.1 ps** at SS (core_clk, 2 of 84 registers over), 19.2 ps |
-| Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,423 |
-| Placed instances | about 50,000 planned | 82,197 placed cells | 89,202 |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | **82.3 ps** at SS (core_clk, 2 of 84 registers over; TT 50.9 ps, FF 33.5 ps), 56.3 ps |
+| Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,189 |
+| Placed instances | about 50,000 planned | 82,197 placed cells | 86,597 |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.3.1's byte for byte | the same; abstract equal to release 2.0's byte for byte |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 62.4% |
-| SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.73% (2,432 of 89,202) |
-| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops; chain flush passes | eight of 1,747 flops; chain flush passes |
-| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.12 mV), VSS 0.80% (5.57 mV) at 64.2 mW, each memory at its full-activity draw |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 61.8% |
+| SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.59% (2,240 of 86,597) |
+| Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops; chain flush passes | seven of 1,747 flops and one of 1,746; chain flush passes |
+| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV) at 63.8 mW, each memory at its full-activity draw |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
-| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim and equiv pass; lines and branches 100%; **rtl fails** (505 of 14,164 registers) |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rtl, clocks (port skew) and rebuilt (the models then committed were release 2.0's); 25 pass; `--release` not run |
+| Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim, equiv and rtl pass; lines and branches 100% |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on clocks (port skew) and rebuilt (the models then committed were p24's); 26 pass; `--release` not run |
 
 ## Build and test
 
@@ -179,14 +181,17 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* Release 2.1 (run p24) failed sign-off's rtl check, because synthesis encoded u_ingest's packet mode register
-  one-hot and tied off bit 15 of u_combiner.reciprocal_c14, and the core_clk port register skew at SS (69.1 ps
-  against 62.5 ps), at scan chain ends in the report FIFO. Synthesis now keeps the RTL's state encodings
-  (-nofsm), sign-off lists the reciprocal register as retimed, and the ECO stage brings late and early core_clk port
-  registers toward their mean (runs/p25_release.rst). Run p25 then passed rtl and port skew, and failed the
-  clock-pin slew at TT at the two pins that the ECO stage had moved by two levels (120.7 ps against 60 ps). The
-  stage now drives such pins through a buffer beside them, and its run on p25's routed database had not ended when
-  this was written.
+* Release 2.1 misses the core_clk port register skew at SS in run p25: 82.3 ps against 62.5 ps, with
+  u_report.g_entry[34].word[45] at 429.8 ps against a mean of 347.5 ps (TT 50.9 ps and FF 33.5 ps are met). Two of
+  the 84 port registers are over, both scan chain ends in the report FIFO, whose clocks come through their entry's
+  gate and three buffer levels. The ECO stage moves such a pin up its buffer chain (commit eeff23e), which passed
+  port skew at 40.2 ps but left the two pins moved by two levels at 120.7 ps of clock-pin slew at TT, and then drives
+  a pin moved by two levels through a buffer beside it (9e2ace8), which is fed over the root net's long wire and
+  arrives later than before the move. A buffer at the root net's driver, or chain ends that the stitch keeps off the
+  report FIFO's entry trees, were not tried (runs/p25_release.rst).
+* The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
+  u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
+  one-hot mode register was not found.
 * `signoff run --release` was not run on release 2.1, since its sign-off failed.
 
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
@@ -198,7 +203,8 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   cells, 89 of them at macro inputs where release 1.3.1 had 1. Its register skew is 159 ps.
 * Release 2.0's macro gates follow the sized tree up to a trunk where their macro's lead is short. Measurement
   buffers 4 to 6, whose gates share a copied trunk driver at the north edge, lead their enable registers by -5.1 to
-  +1.2 ps at FF (release 2.0), where the plan asks for release 1.3.1's 15.6 ps. Three attempts missed it (trials
+  +1.2 ps at FF (release 2.0), where the plan asks for release 1.3.1's 15.6 ps. Release 2.1 (run p25) reaches
+  15.2 ps at its least, 0.4 ps short (make macro-clock-offset on its final database with sign-off's FF parasitics). Three attempts missed it (trials
   t22a to t22c, runs/p22_release.rst): the best, t22b, reached +7.1 ps once routed but put 216 hold cells at the
   macro inputs against 41. A lead of 15.6 ps at the north edge needs a tree built for it. The locked pending list
   holds only the row `*`, so this miss is listed here and not there.
