@@ -119,7 +119,8 @@ checkout of commit 1a3234a with an empty HOME and 8 threads it took 1,078 s, wit
 at commit 4bcf7a5 1,353 s.
 At commit dd9684a, with 4 threads and an ECO stage of 11 threads beside it, it took 1,681 s. At commit 5e4ddc5, with the ECO level's
 checks and 8 threads on an idle machine, it took 841 s. At commit 3475b96, with 4 threads beside a flow run of 11
-threads, it took 2,117 s. At commit af8b43a, with 4 threads beside a flow run of 11 threads, it took 1,094 s. The
+threads, it took 2,117 s. At commit af8b43a, with 4 threads beside a flow run of 11 threads, it took 1,094 s. At commit 07a3c5d, likewise, it
+took 1,322 s. The
 pending list, of misses that may stand open while work lands, is tb/pending, which is locked with the testbench.
 
 | Target | What it does |
