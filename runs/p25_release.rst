@@ -111,12 +111,20 @@ of each, and ended at +12.91 ps of setup and +8.92 ps of hold in its session. Si
     SIGNOFF FAIL pyxis_bt (not signed off): 26 passed; failed: clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
 
 The clock-pin slew passes (44.7 ps at TT), but the two buffered registers now arrive 82.3 ps after the mean at SS,
-later than before any move. Each buffer sits beside its register and is fed over the long wire from the root of the
-entry's tree, so its input edge is slow, and the session's estimate of 378.2 ps had no parasitics for the new wires.
+later than before any move. A probe on the final database with sign-off's SS parasitics shows why: two levels up is
+the output net of the entry's clock gate itself, an ICGx1, which now drives the tree's root buffer and two wires of
+20 and 45 um to the new buffers, so the gate's edge slows to 224.5 ps and its delay grows to 112.8 ps::
+
+    eco_port_clock_120451 226476 116370 BUFx4f_ASAP7_75t_L fanout 1 in 421.911896 out 461.973480 slew 15.971157
+    u_report.g_entry[34].u_entry_gate.u_cell 181710 113940 ICGx1_ASAP7_75t_R fanout 3 in 295.525360 out 408.325897 slew 224.502213
+
+The same gate's output net took the unbuffered pins in the run at 6a4f448, which gave them 120.7 ps of slew. The
+session's estimates (369.7 and 378.2 ps) had no parasitics for the new wires. The step should stop below a net that
+a clock gate drives, which it does not do yet.
 TT (50.9 ps) and FF (33.5 ps) are met. rebuilt compared p24's timing models, and views/ now holds this database's six
 models (the abstract is unchanged byte for byte). runs/signoff.csv is this run's --record. The mend is still open
-(README, Open): a buffer at the driver of the root net rather than at the register, or chain ends that the stitch
-keeps off the report FIFO's entry trees, are the two candidates, and neither was tried.
+(README, Open): moves that stop below a net driven by a clock gate, or chain ends that the stitch keeps off the
+report FIFO's entry trees, are the candidates, and neither was tried.
 
 Figures on the final database (sign-off, mode func unless named):
 

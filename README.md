@@ -187,9 +187,10 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   the 84 port registers are over, both scan chain ends in the report FIFO, whose clocks come through their entry's
   gate and three buffer levels. The ECO stage moves such a pin up its buffer chain (commit eeff23e), which passed
   port skew at 40.2 ps but left the two pins moved by two levels at 120.7 ps of clock-pin slew at TT, and then drives
-  a pin moved by two levels through a buffer beside it (9e2ace8), which is fed over the root net's long wire and
-  arrives later than before the move. A buffer at the root net's driver, or chain ends that the stitch keeps off the
-  report FIFO's entry trees, were not tried (runs/p25_release.rst).
+  a pin moved by two levels through a buffer beside it (9e2ace8), which arrives later than before the move. Two
+  levels up is the output net of the entry's ICGx1 gate, whose edge the added wires slow to 224.5 ps at SS. Moves
+  that stop below a net driven by a clock gate, or chain ends that the stitch keeps off the report FIFO's entry
+  trees, were not tried (runs/p25_release.rst).
 * The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
   u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
   one-hot mode register was not found.
