@@ -166,3 +166,7 @@ against 60 ps), floorplan and the hand-off check (worst arc 1.27 ps), each with 
 The flow ran 2 h 9 min to its final database. The ECO stage ran 42 minutes at 07a3c5d before it was stopped, 1 h
 at 6a4f448 and 57 minutes at 9e2ace8, each sign-off about 15 minutes. Not run: ``signoff run --release``, since
 sign-off failed.
+
+A probe ECO stage with that stop, and without the buffer of 9e2ace8, was started on p25's routed database (14
+threads). It moved the same eight pins, each by one level, and its route had not ended when this record was last
+written, so its result was not read and its script is not in the tree.
