@@ -174,8 +174,10 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # clock pin up its buffer chain, one level at a time, never past a clock gate. The early reset's register, which
 # drives meas_tready through logic, came 67.2 ps before the mean once those had moved (sign-off on p24's database
 # after this step), so a register more than 40 ps early gets a clock buffer in front of its pin, at most two.
-# Two levels up, a pin hangs on the root of its entry's tree, which spans the entry, and both such pins of run p25
-# read 120.7 ps of slew at TT, so a pin moved by more than one level is driven by a buffer placed beside it
+# A pin never moves onto a net that a clock gate drives: two levels up, a report FIFO word's pin hung on the output
+# of its entry's ICGx1 gate, and in run p25 the long wires to the moved pins slowed that gate's edge to 224.5 ps at
+# SS, so the pins read 120.7 ps of slew at TT unbuffered and arrived 82.3 ps after the mean at SS behind a BUFx4f.
+# One level up, the pin stays on a clock buffer's net
 proc port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -253,19 +255,21 @@ dict for {name arrival} $arrivals {
       break
     }
     set parent [[$driver findITerm A] getNet]
+    set parent_driver NULL
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+      }
+    }
+    if {$parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
+      break
+    }
     $clock_pin disconnect
     $clock_pin connect $parent
     dict set moved_clock_nets [$net getName] $net
     dict set moved_clock_nets [$parent getName] $parent
     set arrival [arrival $driver A]
     incr levels
-  }
-  if {$levels > 1} {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list "[string map {\\ {}} $name]/CLK"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
-    incr port_clock_buffers
   }
   if {$levels} {
     incr moved_registers
