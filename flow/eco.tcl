@@ -177,7 +177,11 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # A pin never moves onto a net that a clock gate drives: two levels up, a report FIFO word's pin hung on the output
 # of its entry's ICGx1 gate, and in run p25 the long wires to the moved pins slowed that gate's edge to 224.5 ps at
 # SS, so the pins read 120.7 ps of slew at TT unbuffered and arrived 82.3 ps after the mean at SS behind a BUFx4f.
-# One level up, the pin stays on a clock buffer's net
+# One level up, the pin stays on a clock buffer's net.
+# A net whose loads already see more than 45 ps at SS is split before a pin moves onto it: in run p25 the root net of
+# FIFO entry 34, 70 um wide, read 56.4 ps before the move, and the pin moved onto it read 61.0 ps at TT in sign-off.
+# A second buffer of the driver's master beside it, fed from the same net, takes the loads on the pin's side. An
+# ICGx1 then drives two such buffers, so it becomes an ICGx4, which keeps the entry's edge where it was
 proc port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -225,6 +229,45 @@ proc arrival {inst pin_name} {
   return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/$pin_name"] arrival_max_rise]
 }
 
+proc load_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+proc split_clock_net {block net driver side_x index} {
+  set input_net [[$driver findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    }
+  }
+  set master [$driver getMaster]
+  lassign [$driver getLocation] x y
+  set buffer [odb::dbInst_create $block $master eco_split_$index]
+  $buffer setLocation [expr {$x + [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block eco_split_net_$index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $split_net
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal] && ($x - $driver_x) * ($side_x - $driver_x) > 0} {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  }
+  global_connect
+  return $split_net
+}
+
 set port_registers [port_registers $block]
 set arrivals [dict create]
 dict for {name inst} $port_registers {
@@ -239,6 +282,8 @@ set early_limit [expr {$mean_arrival - 40}]
 set moved_clock_nets [dict create]
 set moved_registers 0
 set port_clock_buffers 0
+set split_slew_limit 45
+set split_nets 0
 dict for {name arrival} $arrivals {
   set inst [dict get $port_registers $name]
   set clock_pin [$inst findITerm CLK]
@@ -263,6 +308,14 @@ dict for {name arrival} $arrivals {
     }
     if {$parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
       break
+    }
+    set parent_slew [load_slew $parent]
+    if {$parent_slew > $split_slew_limit} {
+      dict set moved_clock_nets [$parent getName] $parent
+      puts [format "eco: net %s split for %s, its loads up to %.1f ps" [$parent getName] $name $parent_slew]
+      lassign [$clock_pin getAvgXY] found pin_x pin_y
+      set parent [split_clock_net $block $parent $parent_driver $pin_x $split_nets]
+      incr split_nets
     }
     $clock_pin disconnect
     $clock_pin connect $parent
@@ -292,8 +345,8 @@ dict for {name arrival} $arrivals {
       $arrival $mean_arrival]
   }
 }
-puts [format "eco: %d core_clk port registers, mean arrival %.1f ps, %d clock pins moved up, %d clock buffers" \
-  [dict size $arrivals] $mean_arrival $moved_registers $port_clock_buffers]
+puts [format "eco: %d core_clk port registers, mean arrival %.1f ps, %d clock pins moved up, %d clock buffers, %d nets split" \
+  [dict size $arrivals] $mean_arrival $moved_registers $port_clock_buffers $split_nets]
 
 # repair
 # hold may use the delay cells, as in the tree stage. Slews within 10% of the limit are repaired too, since
