@@ -180,8 +180,9 @@ puts "eco: $moved_buffers output buffers moved beside their pins"
 # One level up, the pin stays on a clock buffer's net.
 # A net whose loads already see more than 45 ps at SS is split before a pin moves onto it: in run p25 the root net of
 # FIFO entry 34, 70 um wide, read 56.4 ps before the move, and the pin moved onto it read 61.0 ps at TT in sign-off.
-# A second buffer of the driver's master beside it, fed from the same net, takes the loads on the pin's side. An
-# ICGx1 then drives two such buffers, so it becomes an ICGx4, which keeps the entry's edge where it was
+# A second buffer of the driver's master, fed from the same net, takes the loads on the pin's side, and stands at
+# their centre: placed beside the driver in run p26, it left the moved pin 46 um of wire and 62.1 ps at SS. An ICGx1
+# then drives two such buffers, so it becomes an ICGx4, which keeps the entry's edge where it was
 proc port_registers {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -240,7 +241,7 @@ proc load_slew {net} {
   return $slew
 }
 
-proc split_clock_net {block net driver side_x index} {
+proc split_clock_net {block net driver side_x side_y index} {
   set input_net [[$driver findITerm A] getNet]
   foreach iterm [$input_net getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -248,22 +249,27 @@ proc split_clock_net {block net driver side_x index} {
     }
   }
   set master [$driver getMaster]
-  lassign [$driver getLocation] x y
   set buffer [odb::dbInst_create $block $master eco_split_$index]
-  $buffer setLocation [expr {$x + [$master getWidth]}] $y
-  $buffer setPlacementStatus PLACED
   set split_net [odb::dbNet_create $block eco_split_net_$index]
   $split_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $split_net
   lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set xs [list $side_x]
+  set ys [list $side_y]
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {[$iterm isInputSignal] && ($x - $driver_x) * ($side_x - $driver_x) > 0} {
       $iterm disconnect
       $iterm connect $split_net
+      lappend xs $x
+      lappend ys $y
     }
   }
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
   global_connect
   return $split_net
 }
@@ -314,7 +320,7 @@ dict for {name arrival} $arrivals {
       dict set moved_clock_nets [$parent getName] $parent
       puts [format "eco: net %s split for %s, its loads up to %.1f ps" [$parent getName] $name $parent_slew]
       lassign [$clock_pin getAvgXY] found pin_x pin_y
-      set parent [split_clock_net $block $parent $parent_driver $pin_x $split_nets]
+      set parent [split_clock_net $block $parent $parent_driver $pin_x $pin_y $split_nets]
       incr split_nets
     }
     $clock_pin disconnect
