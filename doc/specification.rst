@@ -487,6 +487,16 @@ buffers to none. On run p12's placement, a tree stage with 14 um leaves left no 
 eight had crossed one at 25 um, and its hold repair took 1,604 cells instead of 2,555. The new nets of those buffers
 are marked as clock nets.
 
+The port registers of each clock must arrive within 62.5 ps (core_clk) or 93.8 ps (sched_clk) of their mean at SS.
+The scan chains start and end wherever their order puts them, and a chain end on a report FIFO word is clocked
+through its entry's gate and two or three buffer levels below it (69.1 ps after the mean in run p24). The ECO stage
+(flow/eco.tcl) therefore moves the clock pin of each core_clk port register that arrives more than 40 ps after the
+mean up its buffer chain, one level at a time, and never onto a net that a clock gate drives, because an ICGx1 with
+the added wires gave its entry an edge of 224.5 ps at SS in run p25. A net whose loads already read over 45 ps at
+SS is split before a pin moves onto it: a second buffer of the driver's master, placed beside it and fed from the
+same net, takes the loads on the pin's side, and an ICGx1 that then drives two buffers becomes an ICGx4. A port
+register more than 40 ps early gets a BUFx2 in front of its clock pin, at most two.
+
 After the tree, flow/clock.tcl sets clock_tree_built and reads the mode's constraints again, so that the port budgets
 count from the mean clock arrival, and repairs setup and hold at both corners. Hold repair may use the delay cells
 (HB1xp67 to HB4xp67), which the platform otherwise bars with the other weak cells, here and again after global routing

@@ -74,6 +74,10 @@ p25   07a3c5d, make signoff  clock tree   0 [39]_   0         n/a       +10   n/
 p25   07a3c5d, make signoff  global route 0 [40]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
 p25   6a4f448, ECO stage     final [41]_  +16       0         n/a       +8.5  0        0     82,189    86,570   12,607
 p25   9e2ace8, make signoff  final [42]_  +16       0         n/a       +8.5  0        0     82,189    86,597   12,610
+e25   8bb1df4 ECO on p25     final [43]_  +16       0         n/a       +8.5  0        0     82,189    86,563   12,606
+p26   8bb1df4, make signoff  clock tree   0 [44]_   0         n/a       +10   n/a      n/a   82,189    n/a      n/a
+p26   8bb1df4, make signoff  global route 0 [45]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
+p26   31760be, ECO stage     final [46]_  +16       0         n/a       +8.5  0        0     82,189    86,565   12,607
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -210,6 +214,18 @@ instance count were not taken, and its area is the placer's design area less the
 .. [42] Sign-off's own figures on the ECO stage's database at commit 9e2ace8, the build that make signoff rebuilds at
    that commit. SIGNOFF FAIL on clocks (port skew 82.3 ps at SS at the two buffered pins) and rebuilt.
 
+.. [43] Sign-off's own figures on the ECO stage of commit 8bb1df4, run on p25's routed database in p25's checkout.
+   SIGNOFF FAIL on clocks (clock-pin slew 61.0 ps at TT at u_report.g_entry[34].word[45]) and rebuilt; port skew
+   39.9 ps at SS.
+
+.. [44] After repair, as in p25 [39]_: the tree stage's database has p25's checksum.
+
+.. [45] After repair. Before it, -66.6 ps over 298 endpoints; hold -30.2 ps, repaired with 232 cells, as in p25.
+
+.. [46] Sign-off's own figures on the ECO stage's database at commit 31760be. SIGNOFF FAIL on rebuilt alone; clocks
+   pass (port skew 39.9 ps at SS, clock-pin slew 57.7 ps at TT), and make clock-tree-report's clock-pin slew at SS
+   fails (62.1 ps over 60 ps).
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1, p25_release.rst e24 and p25.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1, p25_release.rst e24 and p25, p26_release.rst e25 and p26.

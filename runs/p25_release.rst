@@ -168,5 +168,5 @@ at 6a4f448 and 57 minutes at 9e2ace8, each sign-off about 15 minutes. Not run: `
 sign-off failed.
 
 A probe ECO stage with that stop, and without the buffer of 9e2ace8, was started on p25's routed database (14
-threads). It moved the same eight pins, each by one level, and its route had not ended when this record was last
-written, so its result was not read and its script is not in the tree.
+threads) and stopped in its route. The same stage, committed as 8bb1df4, ran to sign-off on that database in the
+next run's time, and runs/p26_release.rst records it.

@@ -182,15 +182,13 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* Release 2.1 misses the core_clk port register skew at SS in run p25: 82.3 ps against 62.5 ps, with
-  u_report.g_entry[34].word[45] at 429.8 ps against a mean of 347.5 ps (TT 50.9 ps and FF 33.5 ps are met). Two of
-  the 84 port registers are over, both scan chain ends in the report FIFO, whose clocks come through their entry's
-  gate and three buffer levels. The ECO stage moves such a pin up its buffer chain (commit eeff23e), which passed
-  port skew at 40.2 ps but left the two pins moved by two levels at 120.7 ps of clock-pin slew at TT, and then drives
-  a pin moved by two levels through a buffer beside it (9e2ace8), which arrives later than before the move. Two
-  levels up is the output net of the entry's ICGx1 gate, whose edge the added wires slow to 224.5 ps at SS. Moves
-  that stop below a net driven by a clock gate, or chain ends that the stitch keeps off the report FIFO's entry
-  trees, were not tried (runs/p25_release.rst).
+* Release 2.1 missed the core_clk port register skew at SS in run p25 (82.3 ps against 62.5 ps) at two scan chain
+  ends in the report FIFO, whose pins the ECO stage had moved onto the output of their entry's ICGx1 gate. The ECO
+  stage now stops such a move below a net that a clock gate drives (8bb1df4), splits a slow net before a pin moves
+  onto it (31760be) and places the new buffer at the centre of its loads (3f32488). At 31760be, run p26's sign-off
+  passed clocks (port skew 39.9 ps at SS, clock-pin slew 57.7 ps at TT) and failed only rebuilt, but make
+  clock-tree-report read 62.1 ps of clock-pin slew at SS on one moved pin, over the 60 ps that the tree is built to
+  at SS. The ECO stage at 3f32488 was running when this was written (runs/p26_release.rst).
 * The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
   u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
   one-hot mode register was not found.
