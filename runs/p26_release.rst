@@ -70,3 +70,37 @@ of wire (sign-off's SS parasitics: 60.1 ps at the pin, 50.2 to 55.2 ps at the ot
 its driver). Commit 3f32488 places the new buffer at the centre of the loads that it takes. The head of the stage on
 p26's routed database then put it at x = 204.8 um, and with placement parasitics the pin read 23.9 ps where it had
 read 44.2 ps beside the driver, 1.4 ps later from the gate's output.
+
+Final database
+--------------
+
+The ECO stage at 3f32488 (14 threads) moved the same eight pins, split entry 34's root net with the new BUFx24 at the
+centre of its loads, routed without violations and ended at +12.91 ps of setup and +9.01 ps of hold in its session.
+Sign-off on the final database failed only rebuilt, which compared p25's models; views/ and runs/signoff.csv now
+hold this run's models and --record (commit 218b043)::
+
+    port_skew/func/SS/core_clk 0.039936 ns (at most 0.0625), u_ingest.port_data[57]$_DFF_P_/CLK at 0.3072, mean 0.3471; 0 of 84 port registers over
+    slew/func/TT 43.349 ps (at most 60), u_report.g_entry[34].word[41]$_DFF_P_/CLK; 0 of 13993 pins over
+    SIGNOFF FAIL pyxis_bt (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every own script passed, each with its self-test failing its bad input: four-state, SLVT share, scan flush (seven
+chains of 1,747 flops and one of 1,746), clock power (4.340 mW), macro clock gates, clock-pin slew at SS
+(``TREE-SLEW PASS 49.8 ps within 60 ps``), floorplan and the hand-off check (worst arc 1.27 ps).
+
+============================ ================ ================ ================
+Figure                       SS               TT               FF
+============================ ================ ================ ================
+setup, func                  +16.2 ps         +357.3 ps        +465.5 ps
+setup, shift                 +4,544.2 ps      +4,643.6 ps      +4,704.2 ps
+hold, func and shift         +18.9 ps         +13.0 ps         +8.48 ps
+port skew, core_clk          39.9 ps          29.5 ps          25.2 ps
+============================ ================ ================ ================
+
+The setup and hold figures are those of the run at 31760be, which this database repeats at SS and FF in the
+figures of sign-off's summary (setup +16.2 ps at SS, hold +8.48 ps at FF); the full table was read on that
+database. Power on the workload at TT: power_mw 63.80 mW, workload_power_mw 33.68 mW against the goal of 46.0 mW.
+The static drop at those 63.80 mW is 0.87% (sign-off's ir_drop_pct figure, VDD); the VSS figure was not read on this database (0.79% at 31760be). The final database has
+86,564 placed cells.
+
+``signoff run signoff/pyxis_bt.toml --release`` was started on 218b043 in the same build; its result is given in
+the README.

@@ -70,11 +70,11 @@ and the power goal is restated on that basis (Targets below).
 ## Targets and results
 
 Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO stage
-run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p25 (runs/p25_release.rst), whose
-sign-off failed (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram views and
+run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p26 (runs/p26_release.rst), with p25's figures (runs/p25_release.rst) where p26 repeats
+them, and its sign-off failed (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram views and
 the limits' added macro power, so they are estimates.
 
-| Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p25) |
+| Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p26; p25 where named) |
 | --- | --- | --- | --- |
 | Power on the workload | at most 46.0 mW; since release 2.1 sign-off's power_mw less the 30.128 mW that the limits add to the memories | 33.2 mW | 33.7 mW (power_mw 63.8 mW) |
 | Clock network power | at most 8.2 mW | 4.4 mW | 4.3 mW |
@@ -86,9 +86,9 @@ the limits' added macro power, so they are estimates.
 | Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +11.9 ps SS, +13.0 ps TT, +8.48 ps FF, the same in both modes |
 | Hold cells | none set | 1,441 (p21: 1,420) | 1,483 on the final database (make hold-cells), 1 of them at a macro input |
 | Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | **15.2 ps** least, 39.4 ps mean (make macro-clock-offset): 0.4 ps short |
-| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 44.7 ps at TT, 50.1 ps at SS |
+| Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 43.3 ps at TT, 49.8 ps at SS |
 | Data slew and ports | 320 ps; a buffer on every port | 273 ps at SS; every port buffered | met (sign-off's electrical check); every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | **82.3 ps** at SS (core_clk, 2 of 84 registers over; TT 50.9 ps, FF 33.5 ps), 56.3 ps |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | 39.9 ps at SS (core_clk; TT 29.5 ps, FF 25.2 ps), 56.3 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,189 |
 | Placed instances | about 50,000 planned | 82,197 placed cells | 86,597 |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.3.1's byte for byte | the same; abstract equal to release 2.0's byte for byte |
@@ -98,7 +98,7 @@ the limits' added macro power, so they are estimates.
 | Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV) at 63.8 mW, each memory at its full-activity draw |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim, equiv and rtl pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on clocks (port skew) and rebuilt (the models then committed were p24's); 26 pass; `--release` not run |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rebuilt alone (the models then committed were p25's; views/ now holds p26's), 27 pass; `--release` on 218b043: see runs/p26_release.rst |
 
 ## Build and test
 
@@ -183,12 +183,13 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 ## Open
 
 * Release 2.1 missed the core_clk port register skew at SS in run p25 (82.3 ps against 62.5 ps) at two scan chain
-  ends in the report FIFO, whose pins the ECO stage had moved onto the output of their entry's ICGx1 gate. The ECO
-  stage now stops such a move below a net that a clock gate drives (8bb1df4), splits a slow net before a pin moves
-  onto it (31760be) and places the new buffer at the centre of its loads (3f32488). At 31760be, run p26's sign-off
-  passed clocks (port skew 39.9 ps at SS, clock-pin slew 57.7 ps at TT) and failed only rebuilt, but make
-  clock-tree-report read 62.1 ps of clock-pin slew at SS on one moved pin, over the 60 ps that the tree is built to
-  at SS. The ECO stage at 3f32488 was running when this was written (runs/p26_release.rst).
+  ends in the report FIFO. The ECO stage now stops a move below a net that a clock gate drives (8bb1df4), splits a
+  slow net before a pin moves onto it (31760be) and places the new buffer at the centre of its loads (3f32488). In
+  run p26 at 3f32488 sign-off failed only rebuilt, on p25's models (port skew 39.9 ps at SS, clock-pin slew 43.3 ps
+  at TT), and every own script passed (clock-pin slew at SS 49.8 ps). views/ and runs/signoff.csv now hold p26's
+  (commit 218b043). `make signoff` was not run again on 218b043 from a clean checkout, and the release run
+  `signoff run --release` on 218b043 in p26's build is recorded in runs/p26_release.rst only if it ended in time
+  (runs/p26_release.rst). The targets table below still gives run p25's figures where p26's were not copied into it.
 * The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
   u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
   one-hot mode register was not found.
