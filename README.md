@@ -90,10 +90,10 @@ the limits' added macro power, so they are estimates.
 | Data slew and ports | 320 ps; a buffer on every port | 273 ps at SS; every port buffered | met (sign-off's electrical check); every port buffered |
 | Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | 39.9 ps at SS (core_clk; TT 29.5 ps, FF 25.2 ps), 56.3 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,189 |
-| Placed instances | about 50,000 planned | 82,197 placed cells | 86,597 |
+| Placed instances | about 50,000 planned | 82,197 placed cells | 86,564 |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.3.1's byte for byte | the same; abstract equal to release 2.0's byte for byte |
 | Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 61.8% |
-| SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.59% (2,240 of 86,597) |
+| SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.59% (2,240 of 86,597, p25) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops; chain flush passes | seven of 1,747 flops and one of 1,746; chain flush passes |
 | Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV) at 63.8 mW, each memory at its full-activity draw |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
