@@ -102,5 +102,8 @@ database. Power on the workload at TT: power_mw 63.80 mW, workload_power_mw 33.6
 The static drop at those 63.80 mW is 0.87% (sign-off's ir_drop_pct figure, VDD); the VSS figure was not read on this database (0.79% at 31760be). The final database has
 86,564 placed cells.
 
-``signoff run signoff/pyxis_bt.toml --release`` was started on 218b043 in the same build; its result is given in
-the README.
+``signoff run signoff/pyxis_bt.toml --release --out build/signoff_release`` on 218b043 in the same build::
+
+    SIGNOFF PASS pyxis_bt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``make signoff`` was not run again from a clean checkout of 218b043.

@@ -98,7 +98,7 @@ the limits' added macro power, so they are estimates.
 | Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV) at 63.8 mW, each memory at its full-activity draw |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim, equiv and rtl pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rebuilt alone (the models then committed were p25's; views/ now holds p26's), 27 pass; `--release` on 218b043: see runs/p26_release.rst |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rebuilt alone (the models then committed were p25's; views/ now holds p26's), 27 pass; `--release` on 218b043 in p26's build: **SIGNOFF PASS**, 29 pass |
 
 ## Build and test
 
@@ -187,9 +187,10 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
   slow net before a pin moves onto it (31760be) and places the new buffer at the centre of its loads (3f32488). In
   run p26 at 3f32488 sign-off failed only rebuilt, on p25's models (port skew 39.9 ps at SS, clock-pin slew 43.3 ps
   at TT), and every own script passed (clock-pin slew at SS 49.8 ps). views/ and runs/signoff.csv now hold p26's
-  (commit 218b043). `make signoff` was not run again on 218b043 from a clean checkout, and the release run
-  `signoff run --release` on 218b043 in p26's build is recorded in runs/p26_release.rst only if it ended in time
-  (runs/p26_release.rst). The targets table below still gives run p25's figures where p26's were not copied into it.
+  (commit 218b043). `signoff run signoff/pyxis_bt.toml --release` on 218b043 in p26's build ended
+  **SIGNOFF PASS** (29 passed, the record compared). `make signoff` was not run again on 218b043 from a clean
+  checkout with build/ empty, since p26's ECO stage ran in a checkout brought forward from 8bb1df4, so release 2.1
+  is not called signed off here. Release 2.1's targets column gives run p26's figures, and p25's where named.
 * The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
   u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
   one-hot mode register was not found.
