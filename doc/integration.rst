@@ -71,7 +71,7 @@ timing takes both ports to switch on the same tester edge, so any skew that the 
 hold slack of the paths between the two clocks.
 
 The insertion delay of each tree, from the clock port to the mean arrival of its port registers, as sign-off
-measured it on run p25's final database:
+measured it on the final database of run p26, whose views are handed over:
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
@@ -80,10 +80,10 @@ core_clk    347 ps    256 ps    206 ps
 sched_clk   233 ps    168 ps    133 ps
 =========== ========= ========= =========
 
-In release 2.1 (run p25) the core_clk port registers lie within 82.3 ps of their mean at SS, 50.9 ps at TT and
-33.5 ps at FF, and the sched_clk ones within 56.3, 44.0 and 37.4 ps. The figure at SS is over the specification's
-62.5 ps at two scan chain ends in the report FIFO (README, Open). The clock skew over all
-registers is 208.6 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
+The core_clk port registers lie within 39.9 ps of their mean at SS, 29.5 ps at TT and 25.2 ps at FF, and the
+sched_clk ones within 56.2, 43.9 and 37.3 ps. Sign-off's clock skew over all registers was not read on this
+database. On run p25's, whose trees differ only at the eight port registers that the ECO stage moves and at the clock
+net that it splits, it is 208.6 ps at SS. The timing models carry each tree's minimum and maximum delay as well.
 
 Port budgets
 ------------
@@ -126,8 +126,8 @@ reset's behaviour in full.
 Scan
 ----
 
-The block has eight scan chains from scan_in[i] to scan_out[i], all on the south edge: two of 1,689 flops and six of
-1,688, 13,506 in all. Every scan flop shifts on the rising edge and inverts the shifted bit, so a chain of odd length
+The block has eight scan chains from scan_in[i] to scan_out[i], all on the south edge: chains 0 to 6 of 1,747 flops
+and chain 7 of 1,746, 13,975 in all. Every scan flop shifts on the rising edge and inverts the shifted bit, so a chain of odd length
 returns its input inverted. Chain 7 ends with the 89 sched_clk flops behind one lockup latch, transparent while
 core_clk is low, and no other chain passes between the clocks. scan_en selects shift when high and must be held low in
 functional operation. scan_in and scan_out are timed in mode shift like every other port, with 4 ns of the 10 ns
@@ -167,8 +167,8 @@ The abstract and the six timing models are also kept in views/, so that the top 
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
 the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The six timing
-models in views/ are those of run p25's final database (release 2.1, not signed off), and the abstract is
-unchanged byte for byte since release 1.3.1. Each earlier release's views are taken from its own commit (df9fa9c for
+models in views/ are those of run p26's final database (release 2.1, not signed off, ECO stage at commit 3f32488),
+and the abstract is unchanged byte for byte since release 1.3.1. Each earlier release's views are taken from its own commit (df9fa9c for
 release 1.3.1, e8ba55f for release 2.0).
 
 In the SDC files every port delay counts from the clock port. The mode constraints measure a budget from the clock
@@ -239,16 +239,18 @@ VDD    5.5        0.78         1.5        measurement buffer 7 macro (234.9, 142
 VSS    5.6        0.80         1.6        clock buffer beside buffer 3's clock pin (103.4, 163.1)
 ====== ========== ============ ========== ==========================================================
 
-Run p24 of release 2.1, which did not pass sign-off (README), took it on the required basis at 64.2 mW (mode func,
-TT), 43.7 mW of it in the memories, whose draw on the workload is 13.6 mW, for a block power on the workload of
-34.1 mW. Both rails are well inside the 3% budget:
+Run p26 of release 2.1, whose views are handed over and which is not signed off (README), took it on the required
+basis at 63.80 mW (mode func, TT), 43.7 mW of it in the memories, whose draw on the workload is 13.6 mW, for a block
+power on the workload of 33.68 mW. The VDD figure is that of its final database. The VSS figure was read on the same
+run's ECO stage at commit 31760be, at the same power, and not on the final database. Both rails are well inside the
+3% budget:
 
-====== ========== ============ ==========================================================
-Rail   Worst (mV) Worst (%)    Worst place (um)
-====== ========== ============ ==========================================================
-VDD    6.12       0.87         measurement buffer 7 macro (234.89, 142.22)
-VSS    5.57       0.80         measurement buffer 0 macro (10.52, 141.84)
-====== ========== ============ ==========================================================
+====== ========== ============ ===================================
+Rail   Worst (mV) Worst (%)    Database
+====== ========== ============ ===================================
+VDD    6.11       0.87         final (ECO stage at 3f32488)
+VSS    5.54       0.79         ECO stage at 31760be
+====== ========== ============ ===================================
 
 Hand-off check
 ~~~~~~~~~~~~~~

@@ -18,19 +18,20 @@ Release 2.1 repairs four faults of release 2.0's function.
 The RTL is frozen at commit 0818af0, and release 2.0's outline, pins, bumps and constraints are kept. The locked
 limits now charge each memory at least its full-activity draw for the static drop, and the power goal is power_mw
 less the 30.128 mW that this adds. Synthesis keeps the RTL's state encodings, and the ECO stage brings the core_clk
-port registers toward their mean. Its full run p25 (runs/p25_release.rst, ECO stage at commit 9e2ace8) ends
-SIGNOFF FAIL, so it is not signed off::
+port registers toward their mean (specification, Clock trees).
 
-    FAIL  rebuilt      1 of 7 items passed, 0 s
-    FAIL  clocks       15 of 16 items passed, 647 s
-            fail port_skew/func/SS/core_clk: 0.082253 ns (at most 0.0625), u_report.g_entry[34].word[45]$_DFF_P_/CLK at 0.4298, mean 0.3475; 2 of 84 port registers over
-    PASS  rtl          7 of 7 items passed, 924 s
-    SIGNOFF FAIL pyxis_bt (not signed off): 26 passed; failed: clocks, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+The layout handed over is that of run p26 (runs/p26_release.rst): its flow ran at commit 8bb1df4 and its ECO stage at
+3f32488, and views/ and runs/signoff.csv hold its timing models and record from commit 218b043. Sign-off of its final
+database within that run failed rebuilt alone, because views/ then held run p25's models. ``signoff run
+signoff/pyxis_bt.toml --release`` on 218b043 in the same build passed::
 
-rebuilt compared p24's timing models, and views/ now holds p25's. The port skew is open (README, Open).
+    SIGNOFF PASS pyxis_bt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+No ``make signoff`` from a clean checkout of a commit that carries these views has finished, so release 2.1 is not
+signed off (README, Open).
 
 ============================== ============== ====================
-Figure                         Release 2.0    Release 2.1 (p25)
+Figure                         Release 2.0    Release 2.1 (p26)
 ============================== ============== ====================
 power on the workload          33.2 mW        33.7 mW
 sign-off's power_mw            33.2 mW        63.8 mW
@@ -38,12 +39,12 @@ clock network                  4.4 mW         4.3 mW
 memories on the workload       13.6 mW        13.6 mW
 setup at SS, func              +21.2 ps       +16.2 ps
 hold at FF, both modes         +8.44 ps       +8.48 ps
-port register skew, core_clk   34.9 ps        82.3 ps
+port register skew, core_clk   34.9 ps        39.9 ps
 static drop VDD, VSS           0.72%, 0.85%   0.87%, 0.79%
 ============================== ============== ====================
 
-Release 2.1's drop was taken at sign-off's power_mw, with each memory charged its full-activity draw. Release 2.0's
-was taken at its workload power.
+Release 2.1's drop was taken at sign-off's power_mw, with each memory charged its full-activity draw, and its VSS
+figure was read on run p26's ECO stage at commit 31760be. Release 2.0's was taken at its workload power.
 
 Release 2.0
 -----------

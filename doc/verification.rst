@@ -180,11 +180,14 @@ left to the setup and hold checks of mode shift. It does not show which chain ho
 the flop before it, which drops that flop, and the middle flop of chain 5 takes its own D net. The selftest passes
 only when the unchanged netlist passes, chain 5 fails and chain 3 is measured exactly one flop shorter.
 
+The table gives release 2.1's netlist at the tree stage of run p27, written from its database by write_verilog and
+run with four threads beside the run's own eleven.
+
 =================================== ========== =================================== ============ ==========
 Netlist                             Scan flops Chain lengths                       Result       Time
 =================================== ========== =================================== ============ ==========
-Clock tree (4_cts.odb)              13,506     1,689 (chains 0, 1), 1,688 (2 to 7) PASS         2 min 4 s
-Same, with both faults (selftest)   13,506     chain 3 1,687, chain 5 none         FAIL, as     2 min 17 s
+Clock tree of run p27 (4_cts.odb)   13,975     1,747 (chains 0 to 6), 1,746 (7)    PASS         1 min 55 s
+Same, with both faults (selftest)   13,975     chain 3 1,746, chain 5 none         FAIL, as     1 min 42 s
                                                                                    expected
 =================================== ========== =================================== ============ ==========
 
