@@ -167,7 +167,7 @@ The abstract and the six timing models are also kept in views/, so that the top 
 checkout. Their first lines say that make views generated them. ``make views-refresh`` copies them there from
 build/views/, and sign-off's rebuilt check holds every fresh build to the committed copies (the abstract exactly,
 the Liberty figures within 1% or 0.5 ps). The GDS, netlist and SPEF files are never committed. The six timing
-models in views/ are those of run p26's final database (release 2.1, not signed off, ECO stage at commit 3f32488),
+models in views/ are those of run p26's final database (ECO stage at commit 3f32488), which run p27 rebuilt equal in its sign-off,
 and the abstract is unchanged byte for byte since release 1.3.1. Each earlier release's views are taken from its own commit (df9fa9c for
 release 1.3.1, e8ba55f for release 2.0).
 
@@ -239,7 +239,7 @@ VDD    5.5        0.78         1.5        measurement buffer 7 macro (234.9, 142
 VSS    5.6        0.80         1.6        clock buffer beside buffer 3's clock pin (103.4, 163.1)
 ====== ========== ============ ========== ==========================================================
 
-Run p26 of release 2.1, whose views are handed over and which is not signed off (README), took it on the required
+Run p26 of release 2.1, whose views are handed over, took it on the required
 basis at 63.80 mW (mode func, TT), 43.7 mW of it in the memories, whose draw on the workload is 13.6 mW, for a block
 power on the workload of 33.68 mW. The VDD figure is that of its final database. The VSS figure was read on the same
 run's ECO stage at commit 31760be, at the same power, and not on the final database. Both rails are well inside the

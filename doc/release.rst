@@ -1,8 +1,8 @@
 Releases
 ========
 
-Release 2.1 (not signed off)
-----------------------------
+Release 2.1
+-----------
 
 Release 2.1 repairs four faults of release 2.0's function.
 
@@ -27,8 +27,9 @@ signoff/pyxis_bt.toml --release`` on 218b043 in the same build passed::
 
     SIGNOFF PASS pyxis_bt: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-No ``make signoff`` from a clean checkout of a commit that carries these views has finished, so release 2.1 is not
-signed off (README, Open).
+``make signoff FLOW_CORES=11 SIGNOFF_ARGS=--record`` in a clean checkout of fbd6063 with build/ empty (run p27,
+runs/p27_release.rst) ends SIGNOFF PASS (29 passed) with every own script passing, and rebuilt found the committed
+views equal. ``signoff run --release`` was not run on that build.
 
 ============================== ============== ====================
 Figure                         Release 2.0    Release 2.1 (p26)

@@ -78,6 +78,10 @@ e25   8bb1df4 ECO on p25     final [43]_  +16       0         n/a       +8.5  0 
 p26   8bb1df4, make signoff  clock tree   0 [44]_   0         n/a       +10   n/a      n/a   82,189    n/a      n/a
 p26   8bb1df4, make signoff  global route 0 [45]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
 p26   31760be, ECO stage     final [46]_  +16       0         n/a       +8.5  0        0     82,189    86,565   12,607
+p26   3f32488, ECO stage     final [47]_  +16       0         n/a       +8.5  0        0     82,189    86,564   12,607
+p27   fbd6063, make signoff  clock tree   0 [48]_   0         n/a       +10   n/a      n/a   82,189    n/a      n/a
+p27   fbd6063, make signoff  global route 0 [48]_   0         n/a       +10   0        n/a   82,189    n/a      n/a
+p27   fbd6063, make signoff  final [49]_  +13       0         n/a       +9.0  0        0     82,189    n/a      n/a
 ===== ====================== ============ ========= ========= ========= ===== ======== ===== ========= ======== ========
 
 p4 was read with a path report only (build/flowdev/ends.tcl in the run's folder), so its sched_clk figure and
@@ -226,6 +230,16 @@ instance count were not taken, and its area is the placer's design area less the
    pass (port skew 39.9 ps at SS, clock-pin slew 57.7 ps at TT), and make clock-tree-report's clock-pin slew at SS
    fails (62.1 ps over 60 ps).
 
+.. [47] Sign-off's own figures on the ECO stage's database at commit 3f32488, the final database of p26, whose views
+   were then committed (218b043). SIGNOFF FAIL on rebuilt alone, which compared p25's models; clocks pass (port
+   skew 39.9 ps at SS, clock-pin slew 43.3 ps at TT), and every own script passes. ``signoff run --release`` on
+   218b043 in the same build: SIGNOFF PASS.
+
+.. [48] After repair, the same figures and cell counts as p25 and p26 (809 hold cells at the tree stage, 232 at
+   global routing), with 0 overflow on every layer.
+
+.. [49] The ECO stage's own session figures. Sign-off: SIGNOFF PASS, 29 passed, every own script passes.
+
 From p7 on, Placed insts counts every instance but taps, fill and macros, as scripts/check_slvt.tcl does.
 
-Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1, p25_release.rst e24 and p25, p26_release.rst e25 and p26.
+Records: p2_products.rst covers p1 to p4, p5_clock_tree.rst covers p5 and p6, p7_hold.rst covers p7 to p9, p10_full_pass.rst covers p10, p11_routed.rst covers p11 and its sign-off, p12_closure.rst the trials on p11's databases and p12, p13_release.rst the trials on p12's databases, p13 and release 1.0, p14_port_hold.rst the trial on p13's database, p14, release 1.1 and p15, p16_release.rst p16 and release 1.2, p16_hold_cells.rst the hold cells' cause and the trials t16a and t16d, p17_beam_edge.rst the runs of ECO beam_edge, p19_release.rst p19 and release 1.3, p20_views.rst p20 and release 1.3.1, t21_clock_trees.rst the tree trials of release 2.0, p21_power.rst p21 and p21b, p22_release.rst t22a to t22c, p22 and release 2.0, p23_repairs.rst t27 and p23, p24_release.rst p24 and release 2.1, p25_release.rst e24 and p25, p26_release.rst e25 and p26, p27_release.rst p27.

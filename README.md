@@ -8,9 +8,11 @@ corner (0.63 V, 100 C).
 
 ![Routed block, run p25](runs/p25_layout.png)
 
-Routed block of run p25 after its ECO stage (make picture on its final database): measurement buffers
-along the north edge, calibration stores south-west, track stores south-east, standard-cell density in blue, the
-clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power mesh is left out.
+Routed block of run p25 after its ECO stage (make picture on its final database). Run p26, whose layout release 2.1
+hands over, has the same placement and clock trees up to its ECO stage, and its own picture was not made.
+Measurement buffers along the north edge, calibration stores south-west, track stores south-east, standard-cell
+density in blue, the clock trees in red and orange, the pins on the west, east and south edges. The M5 to M7 power
+mesh is left out.
 
 Release 1.3 is commit 602fd9a (doc/release.rst). It is release 1.2 with ECO beam_edge (specification, ECO
 beam_edge): the report word's beam index held at the codebook's edges, made as a 17-cell patch on release 1.2's
@@ -54,25 +56,27 @@ buffers hold the writes that meet the engine's reads in a queue of six, so that 
 while both work in one bank (specification, Engine read against ingest write), and a track that coasts to age 255
 starts again from rate 0 and the default covariance, so that a user who has moved beyond the gate is held again
 (specification, Kalman engine). Its RTL is frozen at commit 0818af0,
-and it keeps release 2.0's outline, pins, bumps and constraints. It is implemented again from synthesis and is not
-signed off. Its first full run p24 (runs/p24_release.rst) failed rtl, because synthesis encoded u_ingest's packet
-mode register one-hot and tied off bit 15 of u_combiner.reciprocal_c14, and the core_clk port register skew at SS,
-at scan chain ends in the report FIFO. Synthesis now keeps the RTL's state encodings (-nofsm), sign-off lists the
-reciprocal register as retimed, and the ECO stage moves the clock pins of late port registers up their buffer chains
-and gives early ones a clock buffer. Its second full run p25 (runs/p25_release.rst), `make signoff
-FLOW_CORES=11 SIGNOFF_ARGS=--record` from a clean checkout, its ECO stage at commit 9e2ace8, ends SIGNOFF FAIL on
-two checks. clocks finds the core_clk port register skew at SS 82.3 ps against 62.5 ps, at the two registers whose
-pins the ECO stage moved by two levels and buffered, and rebuilt failed on p24's timing models, which views/ no longer
-holds. rtl, setup, hold (+8.48 ps at FF), the power goal (33.7 mW on the workload), the static drop (0.87%) and
-every other check pass. The locked limits now charge each memory at least its full-activity draw for the static drop,
-and the power goal is restated on that basis (Targets below).
+and it keeps release 2.0's outline, pins, bumps and constraints. Synthesis keeps the RTL's state encodings, and the
+ECO stage brings the core_clk port registers toward their mean (specification, Clock trees). The locked limits now
+charge each memory at least its full-activity draw for the static drop, and the power goal is restated on that basis
+(Targets below).
+
+Release 2.1 is signed off by run p27 (below), whose views and record equal those committed. The views in views/ come from run p26 (runs/p26_release.rst): the flow at commit 8bb1df4,
+the ECO stage at 3f32488, and the timing models in views/ and the record in runs/signoff.csv from commit 218b043.
+Sign-off of that final database within the run failed rebuilt alone, on the models that views/ then held, and every
+own script passed. `signoff run signoff/pyxis_bt.toml --release` on 218b043 in the same build ends **SIGNOFF PASS**
+(29 checks pass, the record compared). `make signoff FLOW_CORES=11 SIGNOFF_ARGS=--record` in a clean checkout of fbd6063 with build/ empty (run p27,
+runs/p27_release.rst, 6 h 47 min on a 2.0 GHz machine) ends **SIGNOFF PASS** (29 checks pass, lock compared, record
+not applicable under --record, runs/signoff.csv written unchanged), every own script passes, and rebuilt found the
+committed views equal. `signoff run --release` was not run on p27's build.
 
 ## Targets and results
 
 Release 2.0's column is its release run p22 (runs/p22_release.rst), whose figures equal those of p21b, the ECO stage
-run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p26 (runs/p26_release.rst), with p25's figures (runs/p25_release.rst) where p26 repeats
-them, and its sign-off failed (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram views and
-the limits' added macro power, so they are estimates.
+run again on p21's routed database (runs/p21_power.rst). Release 2.1's column is run p26 (runs/p26_release.rst),
+whose layout is handed over, and names run p25 (runs/p25_release.rst) where a figure was not read on p26. Release
+2.1 is signed off by run p27 (last row). Release 1.3.1's figures are in doc/release.rst. Power figures rest on the fakeram
+views and the limits' added macro power, so they are estimates.
 
 | Target | Goal | Release 2.0 (p22; p21 where named) | Release 2.1 (p26; p25 where named) |
 | --- | --- | --- | --- |
@@ -80,25 +84,25 @@ the limits' added macro power, so they are estimates.
 | Clock network power | at most 8.2 mW | 4.4 mW | 4.3 mW |
 | Memories' power | none set | 13.6 mW | 13.6 mW on the workload, charged 43.7 mW for the drop |
 | Throughput | 256 users in 1,024 core_clk cycles | 1,024 (bench_sweep_cycles) | 1,024 |
-| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +340.2 ps, FF +473.4 ps | met, +16.2 ps; TT +357.3 ps, FF +465.4 ps |
+| core_clk | 800 MHz at SS | met, +21.2 ps (func, SS, extracted); TT +340.2 ps, FF +473.4 ps | met, +16.2 ps; TT +357.3 ps, FF +465.5 ps |
 | sched_clk | 533 MHz at SS | met (core_clk holds the worst path) | met |
-| Scan shift | 100 MHz | met, +4,491.6 ps (shift, SS) | met, +4,546.7 ps |
-| Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +11.9 ps SS, +13.0 ps TT, +8.48 ps FF, the same in both modes |
-| Hold cells | none set | 1,441 (p21: 1,420) | 1,483 on the final database (make hold-cells), 1 of them at a macro input |
-| Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | **15.2 ps** least, 39.4 ps mean (make macro-clock-offset): 0.4 ps short |
+| Scan shift | 100 MHz | met, +4,491.6 ps (shift, SS) | met, +4,544.2 ps |
+| Hold | met in every mode and corner; at least +6 ps at FF | +23.6 ps SS, +14.3 ps TT, +8.44 ps FF, the same in both modes (p21: +1.55 ps at FF) | +18.9 ps SS, +13.0 ps TT, +8.48 ps FF, the same in both modes |
+| Hold cells | none set | 1,441 (p21: 1,420) | 1,483 on p25's final database (make hold-cells), 1 of them at a macro input |
+| Macro lead over input registers at FF | at least release 1.3.1's 15.6 ps | **-5.1 ps** least, 24.6 ps mean: missed after three attempts | **15.2 ps** least, 39.4 ps mean on p25 (make macro-clock-offset): 0.4 ps short |
 | Clock-pin slew | 60 ps at TT (sign-off, registers); met at SS too | 39.9 ps at TT, 48.1 ps at SS (p21: 104.2 ps at SS at one gate's pin) | 43.3 ps at TT, 49.8 ps at SS |
 | Data slew and ports | 320 ps; a buffer on every port | 273 ps at SS; every port buffered | met (sign-off's electrical check); every port buffered |
-| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | 39.9 ps at SS (core_clk; TT 29.5 ps, FF 25.2 ps), 56.3 ps |
+| Port register skew | 62.5 ps (core_clk), 93.8 ps (sched_clk) | 34.9 ps, 26.9 ps | 39.9 ps at SS (core_clk; TT 29.5 ps, FF 25.2 ps), 56.2 ps |
 | Synthesised cells | at most 100,000 (limits' ceiling) | 79,872 (signoff size) | 82,189 |
 | Placed instances | about 50,000 planned | 82,197 placed cells | 86,564 |
 | Outline | frozen at RTL freeze, die at most 40,580 um2 | die 245.579 x 165.24 um (40,579.5 um2), core 241.218 x 160.92 um; abstract equal to release 1.3.1's byte for byte | the same; abstract equal to release 2.0's byte for byte |
-| Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 61.8% |
+| Utilisation | 56% at floorplan | 56.0% at floorplan, 60.4% in the final database | 56.9%, 61.8% (p25) |
 | SLVT share | at most 25% of instances | 0.79% (649 of 82,197 instances) | 2.59% (2,240 of 86,597, p25) |
 | Scan | eight chains, balanced | 1,689, 1,689 and six of 1,688 flops; chain flush passes | seven of 1,747 flops and one of 1,746; chain flush passes |
-| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV) at 63.8 mW, each memory at its full-activity draw |
+| Static IR drop | 3% per rail, each memory at its full-activity draw | VDD 0.72%, VSS 0.85% at 33.2 mW, the memories at their workload draw of 13.6 mW (not the required basis) | VDD 0.87% (6.11 mV), VSS 0.79% (5.54 mV, at ECO stage 31760be) at 63.8 mW, each memory at its full-activity draw |
 | DRC and routing | clean | 0 router violations (sign-off's checker), 0 DRC beyond the stock markers | the same |
 | Function sign-off | bench, coverage, mutants, gatesim, equiv, rtl | pass; lines and branches 100% | bench, coverage, mutants, gatesim, equiv and rtl pass; lines and branches 100% |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | **SIGNOFF FAIL** on rebuilt alone (the models then committed were p25's; views/ now holds p26's), 27 pass; `--release` on 218b043 in p26's build: **SIGNOFF PASS**, 29 pass |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, record compared; `--release` SIGNOFF PASS | clean `make signoff` of fbd6063 (p27): **SIGNOFF PASS**, 29 pass, every own script passes, `--release` not run on it; sign-off within p26 failed rebuilt alone (the models then committed were p25's), 27 pass; `--release` on 218b043 in p26's build: SIGNOFF PASS, 29 pass |
 
 ## Build and test
 
@@ -182,20 +186,11 @@ and CORE_AREA, and the floorplan check holds the settings and the database to it
 
 ## Open
 
-* Release 2.1 missed the core_clk port register skew at SS in run p25 (82.3 ps against 62.5 ps) at two scan chain
-  ends in the report FIFO. The ECO stage now stops a move below a net that a clock gate drives (8bb1df4), splits a
-  slow net before a pin moves onto it (31760be) and places the new buffer at the centre of its loads (3f32488). In
-  run p26 at 3f32488 sign-off failed only rebuilt, on p25's models (port skew 39.9 ps at SS, clock-pin slew 43.3 ps
-  at TT), and every own script passed (clock-pin slew at SS 49.8 ps). views/ and runs/signoff.csv now hold p26's
-  (commit 218b043). `signoff run signoff/pyxis_bt.toml --release` on 218b043 in p26's build ended
-  **SIGNOFF PASS** (29 passed, the record compared). `make signoff` was not run again on 218b043 from a clean
-  checkout with build/ empty, since p26's ECO stage ran in a checkout brought forward from 8bb1df4, so release 2.1
-  is not called signed off here. Release 2.1's targets column gives run p26's figures, and p25's where named.
-* The rtl miss of run p24 is mended: synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists
-  u_combiner.reciprocal_c14 as retimed, since synthesis ties off its bit 15. Why release 2.0 passed rtl with the same
-  one-hot mode register was not found.
-* `signoff run --release` was not run on release 2.1, since its sign-off failed.
-
+* `signoff run signoff/pyxis_bt.toml --release` was not run on run p27's build, which signed release 2.1 off; it
+  passed on 218b043 in p26's build. The README's figures and documents give p26's layout, which p27 repeated in
+  its stage figures; p27's own figures were not read into them.
+* Synthesis keeps the RTL's state encodings (-nofsm), and sign-off lists u_combiner.reciprocal_c14 as retimed, since
+  synthesis ties off its bit 15. Why release 2.0 passed rtl with a one-hot packet mode register was not found.
 * The input paths now keep a 15 ps hold margin in the flow (constraints/flow.sdc), because sign-off picks the port
   budgets' reference register for each corner from its own extraction, and the flow's sessions load two corners. The
   margin rests on two measurements of how much better the flow's session reads the inputs than sign-off's way does:
